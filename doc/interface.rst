@@ -1,0 +1,573 @@
+Flugelhorn-IOC interface
+========================
+
+The IOC connects the PCIe controller of one x16 root port (south edge) to a
+mesh stop of the coherent fabric (north edge). It accepts DMA writes and reads
+from the controller one 64-byte line at a time, keeps up to ``TRACKER_DEPTH``
+lines outstanding on the fabric, merges partial writes into lines that it owns,
+answers fabric snoops and returns read data to the controller as completions.
+This document gives everything that can be observed at the ports and registers.
+The internal design is described in the specification.
+
+All addresses are byte addresses of 46 bits. A line is 64 bytes, so a line
+address has 40 bits (address bits 45 to 6). Byte ``i`` of a line is carried on
+bits ``8i+7`` to ``8i`` of a 512-bit data bus. A line has four chunks of 16
+bytes, and chunk ``c`` holds bytes ``16c`` to ``16c+15``.
+
+Clocks, modes and domains
+-------------------------
+
++---------------+-----------+----------+--------+-------------+
+| port          | frequency | period   | domain | mode        |
++===============+===========+==========+========+=============+
+| clk_mesh      | 850 MHz   | 1176 ps  | mesh   | FULL        |
++---------------+-----------+----------+--------+-------------+
+| clk_mesh_half | 425 MHz   | 2352 ps  | mesh   | HALF        |
++---------------+-----------+----------+--------+-------------+
+| clk_io_g5     | 1000 MHz  | 1000 ps  | io     | FULL        |
++---------------+-----------+----------+--------+-------------+
+| clk_io_g4     | 500 MHz   | 2000 ps  | io     | HALF        |
++---------------+-----------+----------+--------+-------------+
+| clk_reg       | 100 MHz   | 10000 ps | reg    | FULL, HALF  |
++---------------+-----------+----------+--------+-------------+
+| tclk          | 100 MHz   | 10000 ps | all    | SHIFT       |
++---------------+-----------+----------+--------+-------------+
+
+Each domain has one glitch-free clock switch. The mesh switch selects
+``clk_mesh`` in FULL and ``clk_mesh_half`` in HALF, the io switch selects
+``clk_io_g5`` in FULL and ``clk_io_g4`` in HALF, and the reg switch always
+selects ``clk_reg``. When ``scan_mode`` is 1, every switch selects ``tclk``
+(SHIFT). In this document "mesh cycle", "io cycle" and "reg cycle" mean a cycle
+of the clock that the domain's switch selects. Every port is sampled and
+driven on the rising edge of its domain's clock. The mesh ports belong to the
+mesh domain, the ``io_`` ports to the io domain and the ``reg_`` ports to the
+reg domain.
+
+Ports
+-----
+
++--------------------+-----+-------+--------+-------------------------------------------+
+| port               | dir | width | domain | meaning                                   |
++====================+=====+=======+========+===========================================+
+| clk_mesh           | in  | 1     |        | mesh clock in FULL                        |
++--------------------+-----+-------+--------+-------------------------------------------+
+| clk_mesh_half      | in  | 1     |        | mesh clock in HALF                        |
++--------------------+-----+-------+--------+-------------------------------------------+
+| clk_io_g5          | in  | 1     |        | io clock in FULL                          |
++--------------------+-----+-------+--------+-------------------------------------------+
+| clk_io_g4          | in  | 1     |        | io clock in HALF                          |
++--------------------+-----+-------+--------+-------------------------------------------+
+| clk_reg            | in  | 1     |        | register clock                            |
++--------------------+-----+-------+--------+-------------------------------------------+
+| tclk               | in  | 1     |        | scan shift clock                          |
++--------------------+-----+-------+--------+-------------------------------------------+
+| rst_mesh_n         | in  | 1     | async  | mesh reset, active low                    |
++--------------------+-----+-------+--------+-------------------------------------------+
+| rst_io_n           | in  | 1     | async  | io reset, active low                      |
++--------------------+-----+-------+--------+-------------------------------------------+
+| rst_reg_n          | in  | 1     | async  | register reset, active low                |
++--------------------+-----+-------+--------+-------------------------------------------+
+| scan_mode          | in  | 1     | static | 1 selects tclk in every domain            |
++--------------------+-----+-------+--------+-------------------------------------------+
+| scan_en            | in  | 1     | tclk   | 1 shifts the scan chains                  |
++--------------------+-----+-------+--------+-------------------------------------------+
+| scan_in            | in  | 16    | tclk   | chain inputs                              |
++--------------------+-----+-------+--------+-------------------------------------------+
+| scan_out           | out | 16    | tclk   | chain outputs                             |
++--------------------+-----+-------+--------+-------------------------------------------+
+| io_in_valid        | in  | 1     | io     | request beat valid                        |
++--------------------+-----+-------+--------+-------------------------------------------+
+| io_in_ready        | out | 1     | io     | request beat accepted                     |
++--------------------+-----+-------+--------+-------------------------------------------+
+| io_in_hdr          | in  | 128   | io     | request header                            |
++--------------------+-----+-------+--------+-------------------------------------------+
+| io_in_data         | in  | 512   | io     | write data of one line                    |
++--------------------+-----+-------+--------+-------------------------------------------+
+| io_in_be           | in  | 64    | io     | byte enables of the write                 |
++--------------------+-----+-------+--------+-------------------------------------------+
+| io_out_valid       | out | 1     | io     | completion beat valid                     |
++--------------------+-----+-------+--------+-------------------------------------------+
+| io_out_ready       | in  | 1     | io     | completion beat accepted                  |
++--------------------+-----+-------+--------+-------------------------------------------+
+| io_out_hdr         | out | 128   | io     | completion header                         |
++--------------------+-----+-------+--------+-------------------------------------------+
+| io_out_data        | out | 512   | io     | read data of one line                     |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_req_valid     | out | 1     | mesh   | request valid                             |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_req_opcode    | out | 3     | mesh   | RdCur, RdOwn or InvOwn                    |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_req_addr      | out | 40    | mesh   | line address                              |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_req_tag       | out | 6     | mesh   | tracker entry                             |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_req_credit    | in  | 1     | mesh   | one request credit returned               |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_snp_valid     | in  | 1     | mesh   | snoop valid                               |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_snp_opcode    | in  | 2     | mesh   | SnpInv                                    |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_snp_addr      | in  | 40    | mesh   | line address                              |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_snp_id        | in  | 8     | mesh   | snoop id, returned in the response        |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_snp_credit    | out | 1     | mesh   | one snoop credit returned                 |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_rsp_valid     | out | 1     | mesh   | snoop response valid                      |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_rsp_opcode    | out | 2     | mesh   | RspI, RspFwd or RspIGiveUp                |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_rsp_id        | out | 8     | mesh   | snoop id                                  |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_rsp_credit    | in  | 1     | mesh   | one response credit returned              |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_cmp_valid     | in  | 1     | mesh   | completion valid                          |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_cmp_opcode    | in  | 2     | mesh   | GntE                                      |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_cmp_tag       | in  | 6     | mesh   | tracker entry of the request              |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_cmp_id        | in  | 8     | mesh   | write id chosen by the home               |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_cmp_credit    | out | 1     | mesh   | one completion credit returned            |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_wdat_valid    | out | 1     | mesh   | write data valid                          |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_wdat_opcode   | out | 2     | mesh   | WbData or SnpData                         |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_wdat_data     | out | 512   | mesh   | line data                                 |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_wdat_poison   | out | 4     | mesh   | poison of each chunk                      |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_wdat_id       | out | 8     | mesh   | write id (WbData) or snoop id (SnpData)   |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_wdat_credit   | in  | 1     | mesh   | one write data credit returned            |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_rdat_valid    | in  | 1     | mesh   | read data valid                           |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_rdat_data     | in  | 512   | mesh   | line data                                 |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_rdat_poison   | in  | 4     | mesh   | poison of each chunk                      |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_rdat_tag      | in  | 6     | mesh   | tracker entry of the request              |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_rdat_id       | in  | 8     | mesh   | write id (RdOwn), zero for RdCur          |
++--------------------+-----+-------+--------+-------------------------------------------+
+| mesh_rdat_credit   | out | 1     | mesh   | one read data credit returned             |
++--------------------+-----+-------+--------+-------------------------------------------+
+| reg_req            | in  | 1     | reg    | access request                            |
++--------------------+-----+-------+--------+-------------------------------------------+
+| reg_wr             | in  | 1     | reg    | 1 for a write                             |
++--------------------+-----+-------+--------+-------------------------------------------+
+| reg_addr           | in  | 8     | reg    | byte address of the register              |
++--------------------+-----+-------+--------+-------------------------------------------+
+| reg_wdata          | in  | 32    | reg    | write data                                |
++--------------------+-----+-------+--------+-------------------------------------------+
+| reg_ack            | out | 1     | reg    | access done                               |
++--------------------+-----+-------+--------+-------------------------------------------+
+| reg_rdata          | out | 32    | reg    | read data, valid with reg_ack             |
++--------------------+-----+-------+--------+-------------------------------------------+
+
+Controller interface
+--------------------
+
+Both directions use valid and ready. A beat is transferred in an io cycle in
+which valid and ready are both 1. A valid beat must stay unchanged until it is
+transferred. ``io_in_ready`` may depend on nothing but the IOC's own state,
+and ``io_out_valid`` never waits for ``io_out_ready``.
+
+Request header
+~~~~~~~~~~~~~~
+
+Each inbound beat is one request. A write carries one line or part of one
+line. A read carries no data and can cover up to 4096 bytes.
+
++---------+---------+------------------------------------------------------+
+| bits    | field   | meaning                                              |
++=========+=========+======================================================+
+| 1:0     | kind    | 0 posted write (MWr), 1 read (MRd), 2 and 3 reserved |
++---------+---------+------------------------------------------------------+
+| 2       | ep      | the write data is poisoned                           |
++---------+---------+------------------------------------------------------+
+| 12:3    | tag     | PCIe tag, returned in the completion                 |
++---------+---------+------------------------------------------------------+
+| 28:13   | rid     | requester id, returned in the completion             |
++---------+---------+------------------------------------------------------+
+| 74:29   | address | byte address                                         |
++---------+---------+------------------------------------------------------+
+| 87:75   | length  | read length in bytes, 1 to 4096 (reads only)         |
++---------+---------+------------------------------------------------------+
+| 127:88  |         | reserved, must be zero                               |
++---------+---------+------------------------------------------------------+
+
+A write updates the bytes of line ``address[45:6]`` whose ``io_in_be`` bit is
+set with the matching bytes of ``io_in_data``. Address bits 5 to 0 of a write
+are ignored. A write whose byte enables are all set is a full-line write, and
+every other write, including one with no byte enable set, is a partial write.
+A partial write with no byte enable changes nothing, but it still takes its
+place in the order of writes.
+
+A read returns the bytes from ``address`` to ``address + length - 1``. It
+must not cross a 4 KB boundary. A request of a reserved kind, a read of
+length 0 and a read that crosses a 4 KB boundary are dropped without a
+completion, and ERROR.BAD_REQUEST is set. The data and byte enables of a read
+beat are ignored.
+
+Completion header
+~~~~~~~~~~~~~~~~~
+
+A read is answered by one completion beat for each line that it touches, in
+address order. The last beat has ``last`` set.
+
++---------+---------+--------------------------------------------------------+
+| bits    | field   | meaning                                                |
++=========+=========+========================================================+
+| 0       | ep      | a chunk that holds a valid byte of this beat is poisoned|
++---------+---------+--------------------------------------------------------+
+| 10:1    | tag     | tag of the read                                        |
++---------+---------+--------------------------------------------------------+
+| 26:11   | rid     | requester id of the read                               |
++---------+---------+--------------------------------------------------------+
+| 72:27   | address | byte address of the first valid byte of this beat      |
++---------+---------+--------------------------------------------------------+
+| 78:73   | count   | number of valid bytes in this beat, minus one          |
++---------+---------+--------------------------------------------------------+
+| 79      | last    | last beat of the read                                  |
++---------+---------+--------------------------------------------------------+
+| 127:80  |         | zero                                                   |
++---------+---------+--------------------------------------------------------+
+
+``io_out_data`` carries the whole line that holds the beat's valid bytes,
+each byte at its own position in the line. Bytes outside the valid range are
+the line's current contents too, but the controller must not use them.
+
+Ordering
+~~~~~~~~
+
+- Writes become visible to the fabric in the order in which they were
+  accepted. A CPU that observes a write therefore observes every earlier write
+  too (PCIe posted-write order).
+- A read is sent to the fabric, or served from an owned line, only after every
+  earlier write has become visible. A read therefore returns the data of every
+  earlier write, and a read never passes a write.
+- Completions leave in the order in which their reads were accepted, and the
+  beats of one read leave in address order.
+- A later write never changes the data returned for an earlier read.
+
+Poison
+~~~~~~
+
+Poison is kept for each chunk of each line. A write with ``ep`` set poisons
+every chunk in which it writes at least one byte. A write with ``ep`` clear
+clears the poison of every chunk whose 16 bytes it writes completely, and
+leaves the poison of a chunk that it writes partly unchanged. A full-line write
+therefore leaves with poison ``{4{ep}}``. Data from the fabric brings its own
+four poison bits, and a partial write merged into it applies the rule above to
+them. A completion beat has ``ep`` set when any chunk that holds one of its
+valid bytes is poisoned.
+
+Fabric interface
+----------------
+
+The fabric side has six channels. Every channel carries at most one message a
+mesh cycle, in the cycle in which its ``valid`` is 1. There is no ready: each
+channel is flow controlled by credits.
+
+Credits
+~~~~~~~
+
+For the three output channels (``mesh_req``, ``mesh_rsp``, ``mesh_wdat``) the
+IOC keeps a credit count. The count starts at the channel's depth after a mesh
+reset, every message sent takes one credit, and every mesh cycle in which
+``*_credit`` is 1 returns one. The IOC never sends without a credit.
+
+For the three input channels (``mesh_snp``, ``mesh_cmp``, ``mesh_rdat``) the
+mesh stop keeps the count. It starts at the channel's depth after a mesh
+reset, and the IOC returns one credit for each message that it has taken out
+of its input buffer, by driving ``*_credit`` to 1 for one mesh cycle. The
+mesh stop may send in the mesh cycle after the one in which it sees the
+credit. A message that arrives without a credit is lost and is an
+integration error.
+
++----------+-----------+-------+------------------------------------------------+
+| channel  | direction | depth | note                                           |
++==========+===========+=======+================================================+
+| req      | out       | 16    |                                                |
++----------+-----------+-------+------------------------------------------------+
+| rsp      | out       | 8     | used by snoop responses only                   |
++----------+-----------+-------+------------------------------------------------+
+| wdat     | out       | 16    | 4 credits are kept for snoop data              |
++----------+-----------+-------+------------------------------------------------+
+| snp      | in        | 4     | a credit returns when the snoop is answered    |
++----------+-----------+-------+------------------------------------------------+
+| cmp      | in        | 4     |                                                |
++----------+-----------+-------+------------------------------------------------+
+| rdat     | in        | 4     |                                                |
++----------+-----------+-------+------------------------------------------------+
+
+Because a snoop credit returns only when its response has been sent, at most
+four snoops are in the IOC at a time. WbData is sent only while more than four
+``wdat`` credits remain, so a snoop's data never waits for a credit.
+
+Messages
+~~~~~~~~
+
++---------+--------+---------+-----------------------------------------------------+
+| channel | opcode | name    | meaning                                             |
++=========+========+=========+=====================================================+
+| req     | 1      | RdCur   | read the current copy of a line, without ownership  |
++---------+--------+---------+-----------------------------------------------------+
+| req     | 2      | RdOwn   | read a line and take ownership                      |
++---------+--------+---------+-----------------------------------------------------+
+| req     | 3      | InvOwn  | take ownership of a line without its data           |
++---------+--------+---------+-----------------------------------------------------+
+| snp     | 1      | SnpInv  | give up the line, with its data if modified          |
++---------+--------+---------+-----------------------------------------------------+
+| rsp     | 1      | RspI    | the IOC holds no copy of the line                   |
++---------+--------+---------+-----------------------------------------------------+
+| rsp     | 2      | RspFwd  | the IOC gives up a modified line, SnpData follows   |
++---------+--------+---------+-----------------------------------------------------+
+| rsp     | 3      | RspIGiveUp | the IOC gives up a line that it was granted but |
+|         |        |         | has not written, and sends no WbData for it         |
++---------+--------+---------+-----------------------------------------------------+
+| cmp     | 1      | GntE    | an InvOwn is granted, with a write id               |
++---------+--------+---------+-----------------------------------------------------+
+| wdat    | 1      | WbData  | writeback of an owned line, with its write id       |
++---------+--------+---------+-----------------------------------------------------+
+| wdat    | 2      | SnpData | data of a line given up by RspFwd, with the snoop id|
++---------+--------+---------+-----------------------------------------------------+
+| rdat    |        |         | data for RdCur (id 0) or RdOwn (id = write id); an  |
+|         |        |         | RdOwn's data is its grant                           |
++---------+--------+---------+-----------------------------------------------------+
+
+Every request gets exactly one answer, addressed by ``tag``: RdCur and RdOwn
+one ``mesh_rdat`` message, InvOwn one GntE. Answers may come in any order. A
+tag is not reused before its answer has arrived. Every grant (GntE, or the
+data of RdOwn) carries a write id chosen by the home. The IOC ends every grant
+in exactly one of three ways: WbData with that write id, RspFwd with SnpData
+to a snoop of the line, or RspIGiveUp to a snoop of the line. A writeback
+carries no address, because the home knows the line from the write id.
+
+The IOC uses the messages as follows.
+
+- A full-line write sends InvOwn when it is issued. When it has its grant and
+  every earlier write has become visible, it sends WbData with the write's data
+  and poison, and its tracker entry is freed.
+- A partial write to a line that the IOC does not own sends RdOwn. When the
+  data has arrived and every earlier write has become visible, the write is
+  merged into the data, and the IOC keeps the line owned and modified.
+- A partial write to an owned line is merged into it. A full-line write to an
+  owned line replaces it and sends WbData with the line's write id.
+- A read sends RdCur for each line that it touches and no owned line holds.
+  A line that the IOC owns is read from its own copy.
+- An owned line is written back by WbData when a request to another line with
+  the same low 12 line-address bits needs its tracker entry, when more than 16
+  lines are owned (the line owned longest is written back), when it has not
+  been written for 512 mesh cycles, or during a quiesce.
+
+Snoops
+~~~~~~
+
++----------------------------------------------+-------------------------------+
+| state of the snooped line in the IOC         | response                      |
++==============================================+===============================+
+| no entry, or a RdCur in flight               | RspI                          |
++----------------------------------------------+-------------------------------+
+| owned and modified (merged partial writes)   | RspFwd, then SnpData with the |
+|                                              | merged data and poison        |
++----------------------------------------------+-------------------------------+
+| granted, write not yet visible               | RspIGiveUp; the write asks    |
+|                                              | for ownership again           |
++----------------------------------------------+-------------------------------+
+| ownership requested, grant not yet arrived   | held until the grant arrives, |
+|                                              | then RspIGiveUp               |
++----------------------------------------------+-------------------------------+
+
+A snoop that hits an owned line sends its SnpData at most six mesh cycles
+after the snoop was taken, whatever other traffic is waiting. A snoop that
+has to wait for a grant is held in the tracker entry and never delays another
+snoop. SnpData leaves on ``mesh_wdat`` in the order of the RspFwd responses.
+
+Rules for the mesh stop and the home
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These rules are part of the integration and the fabric model of the testbench
+follows them.
+
+- The six channels are unordered with respect to each other. Each channel
+  keeps its own order.
+- The home snoops the IOC only for a line that it has granted to the IOC and
+  whose grant has not ended. It sends at most one snoop for a line at a time.
+- A home that gets RspI from the agent that it records as owner must wait for
+  that owner's WbData (by write id) before it answers anyone else for the line,
+  because the WbData may still be in the mesh.
+- The home serves the requests for one line in the order in which they
+  arrive, and resolves an outstanding grant of the line (WbData, RspFwd or
+  RspIGiveUp) before it serves a later request for it, the IOC's own requests
+  included.
+- The mesh stop's ends of the six channels are reset with ``rst_mesh_n``.
+- Between a MODE write and the moment MODE_STATUS matches MODE, the mesh stop
+  sends no snoop, completion, data or credit.
+
+Register port
+-------------
+
+An access starts when ``reg_req`` is 1, with ``reg_wr``, ``reg_addr`` and
+``reg_wdata`` stable. The IOC drives ``reg_ack`` to 1 for one reg cycle, one
+or more cycles later, and ``reg_rdata`` is valid in that cycle. An access ends
+in the cycle in which ``reg_req`` and ``reg_ack`` are both 1. ``reg_req`` may
+stay at 1 to start the next access at once. Every access is acknowledged.
+Reads of unmapped addresses return zero and writes to them are ignored.
+Address bits 1 and 0 are ignored.
+
++---------+------------+--------+----------------------------------------------------+
+| address | name       | access | fields                                             |
++=========+============+========+====================================================+
+| 0x00    | CTRL       | rw     | bit 0 QUIESCE                                      |
++---------+------------+--------+----------------------------------------------------+
+| 0x04    | MODE       | rw     | bit 0 requested mode (0 FULL, 1 HALF)              |
++---------+------------+--------+----------------------------------------------------+
+| 0x08    | STATUS     | ro     | bit 0 QUIESCED, bit 1 mesh switch on its HALF      |
+|         |            |        | source, bit 2 io switch on its HALF source         |
++---------+------------+--------+----------------------------------------------------+
+| 0x0C    | ERROR      | rw1c   | sticky error log, see below                        |
++---------+------------+--------+----------------------------------------------------+
+| 0x10    | LINES_IN   | ro     | write lines made visible                           |
++---------+------------+--------+----------------------------------------------------+
+| 0x14    | LINES_OUT  | ro     | read completion beats sent                         |
++---------+------------+--------+----------------------------------------------------+
+| 0x18    | SNOOPS     | ro     | snoops answered                                    |
++---------+------------+--------+----------------------------------------------------+
+| 0x1C    | PARAM      | ro     | bits 6:0 TRACKER_DEPTH                             |
++---------+------------+--------+----------------------------------------------------+
+
+MODE_STATUS is STATUS bits 2 and 1. It matches MODE when both bits equal
+MODE bit 0. The counters are 32 bits wide, count from zero after a register
+reset and wrap. They may lag the events by a few reg cycles.
+
++-----+----------------+------------------------------------------------------+
+| bit | name           | set when                                             |
++=====+================+======================================================+
+| 0   | SWITCH_TRAFFIC | a snoop, completion, data or credit arrives from the |
+|     |                | mesh stop between a MODE write and MODE_STATUS match |
++-----+----------------+------------------------------------------------------+
+| 1   | MODE_IGNORED   | MODE is written while QUIESCED is 0                  |
++-----+----------------+------------------------------------------------------+
+| 2   | BAD_REQUEST    | a request is dropped (reserved kind, bad length)     |
++-----+----------------+------------------------------------------------------+
+| 3   | MESH_RESET     | ``rst_mesh_n`` was asserted while QUIESCED was 0     |
++-----+----------------+------------------------------------------------------+
+| 4   | IO_RESET       | ``rst_io_n`` was asserted while QUIESCED was 0       |
++-----+----------------+------------------------------------------------------+
+
+Quiesce and mode change
+-----------------------
+
+Software changes the mode as follows.
+
+1. Write CTRL.QUIESCE = 1. The IOC holds ``io_in_ready`` at 0, completes
+   every outstanding fabric request, writes back every owned line and drains
+   both crossing buffers. Completions keep leaving on ``io_out`` and snoops are
+   answered throughout.
+2. Poll STATUS until QUIESCED is 1. QUIESCED is 1 only while, in addition,
+   the snoop pipeline is idle, every credit count is back at its depth, no
+   mesh output is valid and each crossing buffer is empty as seen by its
+   writer.
+3. Write MODE. The write is taken only while QUIESCED is 1. Otherwise it is
+   ignored and ERROR.MODE_IGNORED is set. The switches start to change source
+   at once. The mesh clock stops for several cycles of the mesh stop while the
+   mesh switch changes source.
+4. Poll STATUS until MODE_STATUS matches MODE.
+5. Write CTRL.QUIESCE = 0.
+
+The clock switches take their select from the MODE register and nothing else.
+A mode change therefore needs a MODE write made while QUIESCED is 1, and a
+register reset alone never moves a switch.
+
+Resets
+------
+
+The three resets are asynchronous, active low and independent. Inside, each
+is synchronized to its domain in both directions: the domain enters reset two
+cycles of its clock after the port falls and leaves it two or more cycles after
+the port rises. A domain in reset takes nothing at its ports: ``io_in_ready``
+is 0 during an io reset, no credit is returned during a mesh reset and
+``reg_ack`` is 0 during a register reset. The clock switches keep running
+through every reset. After power-up all three resets must be asserted together
+for at least 8 cycles of each selected clock, and the switches then select
+FULL.
+
++-------------+------------------------------------------------------------------+
+| reset alone | outcome                                                          |
++=============+==================================================================+
+| rst_io_n    | Writes already accepted are completed with their own data. Reads |
+|             | accepted before the reset, whether waiting or in flight, get no  |
+|             | completion, and completions queued for the controller are        |
+|             | dropped. ``io_in_ready`` and ``io_out_valid`` stay 0 until the   |
+|             | mesh side has marked those reads, some mesh cycles after the     |
+|             | reset ends. ERROR.IO_RESET is set if the IOC was not quiesced.   |
++-------------+------------------------------------------------------------------+
+| rst_mesh_n  | The tracker, the owned lines, the credit counts and both         |
+|             | crossing buffers are cleared. Accepted writes and reads that had |
+|             | not completed are lost. The mesh stop's channel ends are reset   |
+|             | with it. ``io_in_ready`` and ``io_out_valid`` stay 0 until both  |
+|             | the mesh domain and the buffers' io sides are out of reset.      |
+|             | ERROR.MESH_RESET is set if the IOC was not quiesced.             |
++-------------+------------------------------------------------------------------+
+| rst_reg_n   | CTRL, ERROR and the counters are cleared. MODE takes the value   |
+|             | of MODE_STATUS, so no switch moves.                              |
++-------------+------------------------------------------------------------------+
+
+A request accepted in the first io cycle after an io reset ends, and a register
+access in the first reg cycle after a register reset ends, are served
+normally.
+
+Requests that meet
+------------------
+
++------------------------------------------------+--------------------------------------+
+| case                                           | outcome                              |
++================================================+======================================+
+| two writes to one line                         | visible in arrival order; the line   |
+|                                                | ends with the later one's bytes      |
++------------------------------------------------+--------------------------------------+
+| write, then a read of the same line            | the read returns the written bytes   |
++------------------------------------------------+--------------------------------------+
+| read, then a write of the same line            | the read returns the bytes from      |
+|                                                | before the write                     |
++------------------------------------------------+--------------------------------------+
+| two reads of one line                          | both return the current data; order  |
+|                                                | of their fabric requests is free     |
++------------------------------------------------+--------------------------------------+
+| request to a line whose low 12 line-address    | the owner's line is written back     |
+| bits match an entry for another line (alias)   | first; the request then proceeds     |
++------------------------------------------------+--------------------------------------+
+| snoop against a merge in flight to that line   | the snoop's SnpData holds the merge  |
++------------------------------------------------+--------------------------------------+
+| snoop against a granted, uncommitted write     | RspIGiveUp; the write asks again and |
+|                                                | becomes visible after the snoop      |
++------------------------------------------------+--------------------------------------+
+| snoop after the WbData of the line has left    | RspI; the home waits for the WbData  |
++------------------------------------------------+--------------------------------------+
+| read of an owned line                          | served from the owned copy, with its |
+|                                                | poison                               |
++------------------------------------------------+--------------------------------------+
+| full-line write to an owned line               | WbData with the owned line's write   |
+|                                                | id; the line is no longer owned      |
++------------------------------------------------+--------------------------------------+
+| mode change                                    | only under quiesce, as above         |
++------------------------------------------------+--------------------------------------+
+| each reset alone                               | as in Resets                         |
++------------------------------------------------+--------------------------------------+
+
+Throughput
+----------
+
+With the fabric model answering every request 32 mesh cycles after it was
+sent, returning credits in the next cycle, and the controller always ready,
+the IOC moves one line per mesh cycle in FULL in one direction at a time:
+1000 lines per 1000 mesh cycles of full-line writes (counted as WbData on
+``mesh_wdat``) and 1000 lines per 1000 mesh cycles of line reads (counted as
+data on ``mesh_rdat``). With both directions at once the two share
+``mesh_req`` and the tracker. Their sum is then at least 900 lines per 1000
+mesh cycles, and each direction gets at least 400.
