@@ -109,7 +109,7 @@ Ports
 +--------------------+-----+-------+--------+-------------------------------------------+
 | mesh_snp_addr      | in  | 40    | mesh   | line address                              |
 +--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_snp_id        | in  | 8     | mesh   | snoop id, returned in the response        |
+| mesh_snp_id        | in  | 8     | mesh   | write id of the grant that is recalled    |
 +--------------------+-----+-------+--------+-------------------------------------------+
 | mesh_snp_credit    | out | 1     | mesh   | one snoop credit returned                 |
 +--------------------+-----+-------+--------+-------------------------------------------+
@@ -117,7 +117,7 @@ Ports
 +--------------------+-----+-------+--------+-------------------------------------------+
 | mesh_rsp_opcode    | out | 2     | mesh   | RspI, RspFwd or RspIGiveUp                |
 +--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_rsp_id        | out | 8     | mesh   | snoop id                                  |
+| mesh_rsp_id        | out | 8     | mesh   | write id of the snoop                     |
 +--------------------+-----+-------+--------+-------------------------------------------+
 | mesh_rsp_credit    | in  | 1     | mesh   | one response credit returned              |
 +--------------------+-----+-------+--------+-------------------------------------------+
@@ -139,7 +139,7 @@ Ports
 +--------------------+-----+-------+--------+-------------------------------------------+
 | mesh_wdat_poison   | out | 4     | mesh   | poison of each chunk                      |
 +--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_wdat_id       | out | 8     | mesh   | write id (WbData) or snoop id (SnpData)   |
+| mesh_wdat_id       | out | 8     | mesh   | write id of the grant                     |
 +--------------------+-----+-------+--------+-------------------------------------------+
 | mesh_wdat_credit   | in  | 1     | mesh   | one write data credit returned            |
 +--------------------+-----+-------+--------+-------------------------------------------+
@@ -334,7 +334,7 @@ Messages
 +---------+--------+---------+-----------------------------------------------------+
 | wdat    | 1      | WbData  | writeback of an owned line, with its write id       |
 +---------+--------+---------+-----------------------------------------------------+
-| wdat    | 2      | SnpData | data of a line given up by RspFwd, with the snoop id|
+| wdat    | 2      | SnpData | data of a line given up by RspFwd, with its write id|
 +---------+--------+---------+-----------------------------------------------------+
 | rdat    |        |         | data for RdCur (id 0) or RdOwn (id = write id); an  |
 |         |        |         | RdOwn's data is its grant                           |
@@ -368,25 +368,35 @@ The IOC uses the messages as follows.
 Snoops
 ~~~~~~
 
+A snoop names its line and the write id of the grant that it recalls. The
+response carries the same id. The IOC compares the id with the write id of
+the grant that it holds for the line.
+
 +----------------------------------------------+-------------------------------+
 | state of the snooped line in the IOC         | response                      |
 +==============================================+===============================+
-| no entry, or a RdCur in flight               | RspI                          |
+| no entry, a RdCur in flight, or a grant with | RspI                          |
+| another write id                             |                               |
 +----------------------------------------------+-------------------------------+
-| owned and modified (merged partial writes)   | RspFwd, then SnpData with the |
-|                                              | merged data and poison        |
+| owned and modified (merged partial writes),  | RspFwd, then SnpData with the |
+| same write id                                | merged data and poison        |
 +----------------------------------------------+-------------------------------+
-| granted, write not yet visible               | RspIGiveUp; the write asks    |
+| granted, write not yet visible, same write id| RspIGiveUp; the write asks    |
 |                                              | for ownership again           |
 +----------------------------------------------+-------------------------------+
 | ownership requested, grant not yet arrived   | held until the grant arrives, |
-|                                              | then RspIGiveUp               |
+|                                              | then RspIGiveUp if the grant  |
+|                                              | has the snoop's write id and  |
+|                                              | RspI otherwise                |
 +----------------------------------------------+-------------------------------+
 
 A snoop that hits an owned line sends its SnpData at most six mesh cycles
 after the snoop was taken, whatever other traffic is waiting. A snoop that
 has to wait for a grant is held in the tracker entry and never delays another
-snoop. SnpData leaves on ``mesh_wdat`` in the order of the RspFwd responses.
+snoop. SnpData leaves on ``mesh_wdat`` in the order of the RspFwd responses. A
+snoop that takes an owned line also cancels a writeback of it that has not
+started, and a partial write to it that has not started asks for ownership
+again.
 
 Rules for the mesh stop and the home
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,14 +407,20 @@ follows them.
 - The six channels are unordered with respect to each other. Each channel
   keeps its own order.
 - The home snoops the IOC only for a line that it has granted to the IOC and
-  whose grant has not ended. It sends at most one snoop for a line at a time.
+  whose grant has not ended, even when the IOC itself is requesting the line
+  again. The snoop's id is that grant's write id.
+- The home sends no snoop for a line while a response to an earlier snoop of
+  the line is outstanding, and it keeps a write id out of use until its grant
+  has ended and every response to a snoop for it has arrived.
 - A home that gets RspI from the agent that it records as owner must wait for
   that owner's WbData (by write id) before it answers anyone else for the line,
   because the WbData may still be in the mesh.
+- A grant ends with its WbData, its RspFwd and SnpData, or its RspIGiveUp. A
+  recall ends as soon as the grant's WbData arrives, and the home then drops
+  the snoop response that comes later.
 - The home serves the requests for one line in the order in which they
-  arrive, and resolves an outstanding grant of the line (WbData, RspFwd or
-  RspIGiveUp) before it serves a later request for it, the IOC's own requests
-  included.
+  arrive, and resolves an outstanding grant of the line before it serves a
+  later request for it, the IOC's own requests included.
 - The mesh stop's ends of the six channels are reset with ``rst_mesh_n``.
 - Between a MODE write and the moment MODE_STATUS matches MODE, the mesh stop
   sends no snoop, completion, data or credit.
@@ -536,8 +552,9 @@ Requests that meet
 | read, then a write of the same line            | the read returns the bytes from      |
 |                                                | before the write                     |
 +------------------------------------------------+--------------------------------------+
-| two reads of one line                          | both return the current data; order  |
-|                                                | of their fabric requests is free     |
+| two reads of one line                          | both return the current data; the    |
+|                                                | second waits at the issue pointer    |
+|                                                | while the first's RdCur is in flight |
 +------------------------------------------------+--------------------------------------+
 | request to a line whose low 12 line-address    | the owner's line is written back     |
 | bits match an entry for another line (alias)   | first; the request then proceeds     |
@@ -548,6 +565,9 @@ Requests that meet
 |                                                | becomes visible after the snoop      |
 +------------------------------------------------+--------------------------------------+
 | snoop after the WbData of the line has left    | RspI; the home waits for the WbData  |
++------------------------------------------------+--------------------------------------+
+| snoop with the id of an earlier grant, while a | RspI; the home has already ended     |
+| newer request or grant for the line is held    | that recall by the earlier WbData    |
 +------------------------------------------------+--------------------------------------+
 | read of an owned line                          | served from the owned copy, with its |
 |                                                | poison                               |

@@ -88,6 +88,39 @@ the message-level model.
   committed. A stream of reads alone still runs at line rate because the
   commit pointer keeps up with the issue pointer.
 
+Rules from the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message and pipeline models (``make model``) found five faults in the
+rules above as first written, and the specification carries the rules that
+remove them. Each counterexample is kept in ``tests/cases``.
+
+- A snoop carries the write id of the grant that it recalls, and the home
+  ends a recall as soon as that grant's WbData arrives. Without this, a
+  snoop held behind the IOC's own new request for the line deadlocks with the
+  home, which will not grant that request until the snoop is answered.
+- The IOC gives a line up (RspIGiveUp) only when the snoop's id equals its
+  grant's write id, and answers RspI otherwise. A late snoop would otherwise
+  give up a newer grant.
+- The home keeps a write id out of use until its grant has ended and every
+  snoop response for it has arrived, and snoops a line only when no response
+  for it is outstanding. One held snoop for each entry is then enough.
+- Stage four of the snoop pipeline checks the entry's valid bit and partial
+  tag as well as the full tag, because the entry may have been freed and
+  reused since stage two.
+- A writeback read, like a merge, does not start on an entry that a snoop in
+  stage two or three has matched, or the line leaves twice.
+
+The models also fixed these orders. At the line store: snoop read, merge
+write, fill write, writeback read, merge read. At the tag macro: snoop read,
+tag buffer write, request lookup. Stage four takes the newest copy of the
+line: the merge being registered, then the merge write register, then the
+fill holding register, then the line store output. A stage-four hit frees the
+entry, drops a merge that has not started (that write asks for ownership
+again) and cancels a pending writeback. A fill that arrives for an entry with
+a held snoop gives the entry up. A request to a line waits at the issue
+pointer while a RdCur for the line is in flight.
+
 Throughput
 ~~~~~~~~~~
 
