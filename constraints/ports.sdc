@@ -1,0 +1,53 @@
+# IOC ports
+
+source /opt/signoff/sdc.tcl
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Mesh interface
+set mesh_inputs [get_ports mesh_* -filter "direction == input"]
+set mesh_outputs [get_ports mesh_* -filter "direction == output"]
+set outside [at_mean_arrival $mesh_clock]
+set delay [expr {$mesh_share * [get_property [get_clocks $mesh_clock] period]}]
+set_input_delay {*}$outside -max $delay $mesh_inputs
+set_input_delay {*}$outside -min 0 $mesh_inputs
+set_output_delay {*}$outside -max $delay $mesh_outputs
+set_output_delay {*}$outside -min 0 $mesh_outputs
+
+# Controller interface
+set io_inputs [get_ports io_* -filter "direction == input"]
+set io_outputs [get_ports io_* -filter "direction == output"]
+set outside [at_mean_arrival $io_clock]
+set delay [expr {$io_share * [get_property [get_clocks $io_clock] period]}]
+set_input_delay {*}$outside -max $delay $io_inputs
+set_input_delay {*}$outside -min 0 $io_inputs
+set_output_delay {*}$outside -max $delay $io_outputs
+set_output_delay {*}$outside -min 0 $io_outputs
+
+# Register port
+set reg_inputs [get_ports reg_* -filter "direction == input"]
+set reg_outputs [get_ports reg_* -filter "direction == output"]
+set outside [at_mean_arrival $reg_clock]
+set_input_delay {*}$outside -max $reg_delay $reg_inputs
+set_input_delay {*}$outside -min 0 $reg_inputs
+set_output_delay {*}$outside -max $reg_delay $reg_outputs
+set_output_delay {*}$outside -min 0 $reg_outputs
+
+# Scan data
+set outside [at_mean_arrival tclk]
+set delay [expr {0.5 * [get_property [get_clocks tclk] period]}]
+set_input_delay {*}$outside -max $delay [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $delay [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Resets
+set reset_bound [expr {min([get_property [get_clocks $mesh_clock] period], [get_property [get_clocks $io_clock] period])}]
+foreach reset {rst_mesh_n rst_io_n rst_reg_n} {
+    # The raw reset is asserted asynchronously, so it is bounded to the shortest mission period instead of a clock.
+    set_max_delay $reset_bound -from [get_ports $reset]
+    # Release passes a reset synchroniser, so removal at the raw reset is not checked.
+    set_false_path -hold -from [get_ports $reset]
+}

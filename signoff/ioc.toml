@@ -1,0 +1,94 @@
+# Flugelhorn-IOC sign-off configuration
+include = "signoff/ioc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/ioc.synth.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+# Modes: the first is the main one
+[[mode]]
+name = "full"
+sdc = ["constraints/ioc_full.sdc"]
+
+[[mode]]
+name = "half"
+sdc = ["constraints/ioc_half.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ioc_shift.sdc"]
+
+# SRAM macros: the kit's typical Liberty and LEF, with the project's own models
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
+model = ["rtl/macros/fakeram7_64x28.v"]
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_mesh_n", "rst_io_n", "rst_reg_n"]
+to = ["u_mesh_ckmux.*", "u_io_ckmux.*", "u_reg_ckmux.*"]
+reason = "the clock switches are cleared only while all three resets are low, as at power-on; each enable flop is released with its data input equal to its reset value, and the switch synchronisers resolve the rest"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mesh_n", "rst_io_n", "rst_reg_n"]
+reason = "each raw reset is asserted asynchronously and released through a reset synchroniser in each domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_mesh_rst.hold*", "u_io_rst.hold*"]
+reason = "the mesh and io reset levels are reported to the register domain through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ib_xbuf.write_gray", "u_ib_xbuf.commit_gray", "u_ob_xbuf.publish_gray", "u_ob_xbuf.read_gray"]
+reason = "Gray-coded crossing buffer pointers, which change one bit per writer clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tracker.lines_in_gray_count", "u_fab_tx.snoop_gray_count", "u_io_tx.count_gray"]
+reason = "Gray-coded event counters, read by the register domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mesh_idle", "u_io_rx.idle_level", "u_io_rx.request", "u_req_dec.hs_ack", "u_regs.quiesce_bit"]
+reason = "quiesce, idle and reset handshake levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fab_rx.switch_traffic_toggle", "u_req_dec.bad_request_toggle"]
+reason = "error events sent as toggles, so that each one changes a single level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.mode_bit", "u_mesh_ckmux.enable_*", "u_io_ckmux.enable_*"]
+reason = "the mode select and the clock switch enables, which change only under quiesce"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ob_xbuf.drop"]
+reason = "a slot's drop flag is written before the slot's pointer crosses to io, and io reads it only behind that synchronised pointer"
+
+# Scan is inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and scan_en is held low in functional mode"
