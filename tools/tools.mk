@@ -1,0 +1,59 @@
+# Synthesis and equivalence
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+SYN_DIR := build/syn
+SYNTH_NETLIST := $(SYN_DIR)/ioc.synth.v
+SYNTH_RTL ?= $(sort $(wildcard rtl/*.v))
+SYNTH_SDC ?= constraints/ioc_full.sdc
+
+# SS libraries in the order of the synthesis script, SRAM views last
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_SS_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_,\
+    AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+    SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+ASAP7_SS_LIBS += $(addprefix $(ASAP7_LIB)/,fakeregfile_128x64.lib fakeram7_64x256.lib fakeram7_64x28.lib)
+
+.PHONY: synth eqcheck tools-inputs
+
+# Stamp the content of every synthesis input, so that a touched but unchanged file redoes nothing
+$(SYN_DIR)/synth.sha256: tools-inputs
+	@mkdir -p $(@D)
+	@{ $(GATESYN) --version; echo $(SYNTH_RTL) $(SYNTH_SDC); sha256sum tools/synth.tcl constraints/*.sdc $(SYNTH_RTL); } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "synthesis inputs changed"; fi
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYN_DIR)/synth.sha256
+	@echo "synthesis: $(words $(SYNTH_RTL)) RTL files, constraints $(SYNTH_SDC)"
+	@rm -rf $(SYN_DIR)/stages
+	@$(GATESYN) tools/synth.tcl $(SYN_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYN_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYN_DIR)/synth.log; echo "synthesis failed, see $(SYN_DIR)/synth.log"; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(SYN_DIR)/synth.log
+	@cat $(SYN_DIR)/ioc.synth.summary.txt
+
+# Equivalence of a netlist with the RTL. EQ_SCAN=1 once scan is stitched, which holds scan_en low and
+# compares without scan_out.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_SCAN ?= 0
+EQ_DIR := $(SYN_DIR)/eq
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+eqcheck: $(EQ_NETLIST)
+	@echo "eqcheck: $(EQ_NETLIST) against the RTL"
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	@$(GATESYN) ref --top ioc $(addprefix --lib ,$(ASAP7_SS_LIBS)) --findings $(EQ_DIR)/in/ref.findings \
+	    $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	@if [ "$(EQ_SCAN)" = 1 ]; then \
+	    perl -0pe 's{(module\s+ioc\s*\()([^;]*)(\)\s*;)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}e; \
+	        s{\boutput\s+(\[15:0\]\s*scan_out\s*;)}{wire $$1}' $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v; \
+	else cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v; fi
+	@if [ -d $(SYN_DIR)/stages ]; then cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/stages; else mkdir $(EQ_DIR)/in/stages; fi
+	@sed 's|LIBERTY_FILES|$(subst $(space),$(comma) ,$(strip $(ASAP7_SS_LIBS)))|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	@if [ "$(EQ_SCAN)" = 1 ]; then echo "constants: {scan_en: 0}" >> $(EQ_DIR)/job.yaml; fi
+	@cd $$(readlink -f $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep "Verdict" eqcheck.out; exit $$status
