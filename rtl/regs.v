@@ -245,6 +245,9 @@ module regs (
         end
     end
 
+    wire mode_next;
+    reg  switch_bit;
+
     // mode select, taken only while quiesced
     always @(posedge clk) begin
         if (!power_on_n) begin
@@ -254,8 +257,21 @@ module regs (
         end
     end
 
-    assign mode_sel       = mode_bit;
-    assign switch_pending = (mode_bit != mesh_on_b_sync) | (mode_bit != io_on_b_sync);
+    assign mode_sel = mode_bit;
+
+    // Register the switch window so that the level crossing to mesh cannot glitch.
+    // It takes the mode being written, so it opens at the same edge as mode_bit.
+    assign mode_next = mode_taken ? reg_wdata[0] : mode_bit;
+
+    always @(posedge clk) begin
+        if (!power_on_n) begin
+            switch_bit <= 1'b0;
+        end else begin
+            switch_bit <= (mode_next != mesh_on_b_sync) | (mode_next != io_on_b_sync);
+        end
+    end
+
+    assign switch_pending = switch_bit;
 
     // Track the toggles and reset levels. While the register file is in reset
     // the last seen values follow the inputs, so no event is taken at release.
