@@ -20,6 +20,13 @@ set_max_delay -ignore_clock_latency $crossing_bound -from $drop_flags -to $drop_
 # The flag stands still while io samples it, so hold is not checked.
 set_false_path -hold -from $drop_flags -to $drop_read
 
+set ep_flags [get_cells {u_ob_xbuf.poisoned[*]*}]
+set ep_read [get_pins {u_ob_xbuf.read_poisoned*/D}]
+# A slot's poison flag is written at fill, before the slot's pointer crosses to io, so it needs just the crossing bound.
+set_max_delay -ignore_clock_latency $crossing_bound -from $ep_flags -to $ep_read
+# The flag stands still while io samples it, so hold is not checked.
+set_false_path -hold -from $ep_flags -to $ep_read
+
 # Clock mux selects and enables
 foreach {mux source} {u_mesh_ckmux clk_mesh u_io_ckmux clk_io_g5 u_reg_ckmux clk_reg} {
     set first_stages [get_pins "$mux.u_sync*.stage\[0\]*/D"]

@@ -5,7 +5,8 @@ The mesh side of the IOC turns the requests in the inbound crossing buffer into
 fabric traffic, keeps the state of every line that it has asked for, merges
 partial writes into the lines it owns, answers snoops and builds the read
 completions. Everything described here runs on the mesh clock and is reset by
-the mesh reset. The port-level behaviour is given by the Flugelhorn-IOC
+the mesh reset, except the two event counters described under Quiesce and
+resets. The port-level behaviour is given by the Flugelhorn-IOC
 interface specification, and this guide explains how the RTL produces it.
 
 Units
@@ -30,7 +31,7 @@ Units
 +-----------------+----------------------------------------------------------------+
 | ``u_fab_tx``    | request, response and write data outputs, credit counts        |
 +-----------------+----------------------------------------------------------------+
-| ``u_cpl_gen``   | completion fields of each reserved slot, outbound fill         |
+| ``u_cpl_gen``   | valid chunks of each reserved slot, outbound fill and its ep   |
 +-----------------+----------------------------------------------------------------+
 
 Every fabric output is driven from a register, and every fabric input is
@@ -54,11 +55,13 @@ a full-line and a partial write.
 
 A read waits until no earlier write is pending, which means that every write
 taken before it has been committed. It is then split into lines, one a cycle.
-Each line reserves its outbound slot in request order, and its completion
-fields (tag, requester id, address of the first valid byte, count, last flag
-and the chunks that hold valid bytes) are written into the row of
-``u_cpl_gen`` that belongs to the slot. Slot *s* and slot *s* + 64 share a
-row, so a reservation waits while its row is still in use.
+Each line reserves its outbound slot in request order. Its completion header
+(tag, requester id, address of the first valid byte, count and last flag) is
+known at that point, so it is written into the slot's header macros as the
+slot is reserved, with ep left at 0. The chunks that hold valid bytes are
+written into the row of ``u_cpl_gen`` that belongs to the slot, for the
+poison check when the data arrives. Slot *s* and slot *s* + 64 share a row, so
+a reservation waits while its row is still in use.
 
 The tracker takes line requests through an input register with a skid, so the
 ready that goes back to ``u_req_dec`` is a register too. The partial tag of
@@ -166,7 +169,7 @@ commit port holds the same slot.
   store takes a single write.
 
 The tracker counts committed write lines in a 16-bit Gray counter for
-LINES_IN.
+LINES_IN (``u_tracker.lines_in_gray_count``).
 
 Merge loop
 ----------
@@ -206,10 +209,11 @@ Snoop pipeline
 +-------+-------------------------------------------------------------------+
 | 2     | partial-tag match across all entries, registered as an index      |
 +-------+-------------------------------------------------------------------+
-| 3     | tag macro and line store read at that index, entry state          |
-|       | registered                                                        |
+| 3     | tag macro and line store read at that index, entry state and      |
+|       | write id compare registered                                       |
 +-------+-------------------------------------------------------------------+
-| 4     | full-tag compare and verdict, entry update, data capture          |
+| 4     | valid bit, partial-tag and full-tag check, verdict, entry update, |
+|       | data capture                                                      |
 +-------+-------------------------------------------------------------------+
 | 5     | response queued, SnpData in the ``mesh_wdat`` output register     |
 +-------+-------------------------------------------------------------------+
@@ -219,8 +223,11 @@ nothing in the IOC can delay it.
 
 - The snoop read has fixed priority at the line store and the tag macro.
 - The index matched in stage 2 or 3 is locked. No merge, commit, grant,
-  writeback or allocation starts on a locked index, so the entry state that
-  stage 3 registers is the state that the verdict acts on.
+  writeback read or allocation starts on a locked index, so the entry state
+  and write id that stage 3 registers are those that the verdict acts on.
+- Stage 4 hits only if the entry is still valid and its partial tag flops
+  still equal the snoop's, besides the full-tag compare. An entry matched in
+  stage 2 may have been freed since.
 - A merge that started before the lock finishes. Stage 4 takes its result
   from the merge datapath when it is being computed in that cycle, else from
   the write holding register when that holds the index, else from the macro.
@@ -228,25 +235,49 @@ nothing in the IOC can delay it.
 - Tag writes wait in one tag write buffer, and a read of the tag macro takes
   the buffer's contents when the buffer holds the same index.
 
+A snoop carries the write id of the grant that it recalls. The IOC gives a
+line up only to a snoop whose id equals the entry's write id. Any other snoop
+recalls a grant that has already been written back, and is answered RspI.
+
 +-----------------------------+----------------+----------------------------------+
 | entry at stage 4            | response       | entry afterwards                 |
 +=============================+================+==================================+
-| none, read, EVICT, or upper | RspI           | unchanged                        |
-| tag differs                 |                |                                  |
+| none, read, EVICT, freed,   | RspI           | unchanged                        |
+| or a tag differs            |                |                                  |
 +-----------------------------+----------------+----------------------------------+
-| OWNED                       | RspFwd and     | freed, or REQUEST with need      |
+| OWNED or GRANTED, other     | RspI           | unchanged                        |
+| write id                    |                |                                  |
++-----------------------------+----------------+----------------------------------+
+| OWNED, same write id        | RspFwd and     | freed, or REQUEST with need      |
 |                             | SnpData        | request when a write is pending  |
 +-----------------------------+----------------+----------------------------------+
-| GRANTED                     | RspIGiveUp     | REQUEST with need request        |
+| GRANTED, same write id      | RspIGiveUp     | REQUEST with need request        |
 +-----------------------------+----------------+----------------------------------+
-| REQUEST                     | parked         | parked until the grant, then     |
-|                             |                | RspIGiveUp and need request      |
+| REQUEST                     | parked         | parked until the grant           |
 +-----------------------------+----------------+----------------------------------+
 
+The response carries the snoop's id, so ``mesh_rsp_id`` and the ``mesh_wdat_id``
+of SnpData are the write id of the grant that the IOC gives up.
+
 A parked snoop is kept in one of four places in ``u_snoop`` with its id and
-index, and never holds up the pipeline. Its RspIGiveUp is queued in a cycle in
-which stage 4 has no response. An entry that needs a request reads its upper
-tag from the macro and sends RdOwn or InvOwn ahead of any new allocation.
+index, and never holds up the pipeline. When GntE or RdOwn data arrives for an
+entry with a parked snoop, ``u_snoop`` compares the grant's write id with the
+parked snoop's id in the same cycle.
+
++------------------+------------------------------------+--------------------------+
+| grant's write id | entry                              | parked snoop answered    |
++==================+====================================+==========================+
+| same as the      | gives the grant up (RdOwn data is  | RspIGiveUp               |
+| snoop's          | dropped), REQUEST with need        |                          |
+|                  | request                            |                          |
++------------------+------------------------------------+--------------------------+
+| another          | takes the grant as usual (GRANTED, | RspI                     |
+|                  | or OWNED when the fill merges)     |                          |
++------------------+------------------------------------+--------------------------+
+
+The response of a parked snoop is queued in a cycle in which stage 4 has
+none. An entry that needs a request reads its upper tag from the macro and
+sends RdOwn or InvOwn ahead of any new allocation.
 
 Fabric channels
 ---------------
@@ -280,10 +311,21 @@ Read completions
 
 Read data for a read entry goes through ``u_cpl_gen`` into its reserved slot
 and frees the entry. A read served from an owned line goes the same way and
-takes the fill port first. The fill is registered, and its header is the row
-of the slot with ``ep`` set when a chunk that holds a valid byte is poisoned.
-The outbound buffer passes only the filled head to io, so completions leave in
+takes the fill port first. The fill writes the data macros directly. Its ep
+bit is set when a chunk that holds a valid byte of the slot is poisoned, and
+it is kept in a flag of the slot (``u_ob_xbuf.poisoned``), because the header
+was written at reservation. The io side reads the flag of the slot that it
+reads, in the same way as the drop flag, and ORs it into header bit 0. The
+outbound buffer passes only the filled head to io, so completions leave in
 request order whatever order the fabric answers in.
+
+The ep and drop flags are mesh flops that the io side reads without a
+synchronizer. A flag is written before its slot's pointer crosses to io and
+stays unchanged until the slot is reserved or filled again, so the read is
+bounded only by the crossing delay (``u_ob_xbuf.poisoned`` to
+``u_ob_xbuf.read_poisoned``, and ``u_ob_xbuf.drop`` to
+``u_ob_xbuf.read_drop``). Both candidates, the slot at the read pointer and
+the next one, are read ahead, so the late ``io_out_ready`` only selects.
 
 Owned lines
 -----------
@@ -326,6 +368,13 @@ which nothing is taken or reserved:
 switch pending in the register domain is synchronized, and any fabric input
 valid or credit while it is 1 changes ``switch_traffic_toggle``.
 
+The LINES_IN count (``u_tracker.lines_in_gray_count``) and the SNOOPS count of
+responses sent (``u_fab_tx.snoop_gray_count``) are cleared only at power-on,
+when all three reset ports are low. That condition enters the mesh clock
+through its own reset synchronizer (``u_count_rst``). A mesh reset alone
+therefore loses no count on its way to the register file, which reads the
+counters as Gray-coded differences.
+
 Registers
 ---------
 
@@ -334,23 +383,23 @@ Register counts from synthesis at a depth of 64:
 +---------------+-----------+---------------------------------------------------+
 | unit          | registers | largest parts                                     |
 +===============+===========+===================================================+
-| ``u_cpl_gen`` | 5,976     | 64 rows of 83 bits, fill register                 |
-+---------------+-----------+---------------------------------------------------+
 | ``u_tracker`` | 3,069     | 64 entries, 64-word commit queue, owned list      |
 +---------------+-----------+---------------------------------------------------+
 | ``u_fab_rx``  | 2,223     | four read data words                              |
 +---------------+-----------+---------------------------------------------------+
 | ``u_merge``   | 1,334     | registered line, write holding register, poison   |
 +---------------+-----------+---------------------------------------------------+
-| ``u_snoop``   | 729       | stage 4 data                                      |
+| ``u_snoop``   | 757       | stage 4 data                                      |
 +---------------+-----------+---------------------------------------------------+
 | ``u_fab_tx``  | 682       | write data output                                 |
 +---------------+-----------+---------------------------------------------------+
 | ``u_req_dec`` | 347       | header, skid, split state                         |
 +---------------+-----------+---------------------------------------------------+
+| ``u_cpl_gen`` | 320       | 64 rows of four valid chunks, busy flags          |
++---------------+-----------+---------------------------------------------------+
 
 The wide data registers (line store output, write holding register, stage 4
-data, write data output, read data buffer, completion rows and the fill
-register) are loaded through ``clock_gate`` instances with ``scan_en`` on the
-test enable. A row or buffer word takes its reset value through the shared
-input, so it needs no reset gate of its own.
+data, write data output and read data buffer) are loaded through
+``clock_gate`` instances with ``scan_en`` on the test enable. A read data
+buffer word takes its reset value through the shared input, so it needs no
+reset gate of its own.

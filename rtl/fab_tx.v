@@ -3,6 +3,7 @@
 module fab_tx (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         count_rst_n,
     input  wire         scan_en,
 
     // requests from the tracker
@@ -206,11 +207,13 @@ module fab_tx (
         end
     end
 
-    // count answered snoops in Gray for the register side
-    assign snoop_count_next = snoop_count + {15'd0, rsp_send};
+    // Count the responses sent, in Gray for the register side. The count is
+    // cleared only at power-on, so that a mesh reset loses no count on its
+    // way to the register file.
+    assign snoop_count_next = snoop_count + {15'd0, mesh_rsp_valid};
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!count_rst_n) begin
             snoop_count      <= 16'd0;
             snoop_gray_count <= 16'd0;
         end else begin

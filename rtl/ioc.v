@@ -95,9 +95,6 @@ module ioc #(
     output wire [31:0]  reg_rdata
 );
 
-
-    localparam INFO_BITS = 83;
-
     // ---------------------------------------------------------------------
     // clocks and resets
 
@@ -112,6 +109,7 @@ module ioc #(
     wire         io_rst_n;
     wire         reg_rst_n;
     wire         buf_rst_n;
+    wire         count_rst_n;
 
     // low only while all three resets are low, as at power-on
     assign por_n = rst_mesh_n | rst_io_n | rst_reg_n;
@@ -140,9 +138,11 @@ module ioc #(
         .on_b      (io_on_b)
     );
 
+    // The second source is never selected, but it clocks the switch's own
+    // synchronizer flops on that side.
     clock_mux u_reg_ckmux (
         .clk_a     (clk_reg),
-        .clk_b     (1'b0),
+        .clk_b     (clk_reg),
         .clk_t     (tclk),
         .por_n     (por_n),
         .sel_b     (1'b0),
@@ -176,6 +176,13 @@ module ioc #(
         .clk       (io_clk),
         .rst_in_n  (rst_mesh_n),
         .rst_out_n (buf_rst_n)
+    );
+
+    // power-on reset of the mesh event counters
+    reset_sync u_count_rst (
+        .clk       (mesh_clk),
+        .rst_in_n  (por_n),
+        .rst_out_n (count_rst_n)
     );
 
     // scan chains are stitched in the layout
@@ -260,9 +267,10 @@ module ioc #(
     wire         rsv_ready;
     wire         rsv_take;
     wire [6:0]   rsv_slot;
+    wire [127:0] rsv_hdr;
     wire         fill_en;
     wire [6:0]   fill_slot;
-    wire [127:0] fill_hdr;
+    wire         xout_fill_ep;
     wire [511:0] fill_data;
     wire         mark_drop;
     wire         xout_w_empty;
@@ -296,9 +304,10 @@ module ioc #(
         .rsv_ready (rsv_ready),
         .rsv_take  (rsv_take),
         .rsv_slot  (rsv_slot),
+        .rsv_hdr   (rsv_hdr),
         .fill_en   (fill_en),
         .fill_slot (fill_slot),
-        .fill_hdr  (fill_hdr),
+        .fill_ep   (xout_fill_ep),
         .fill_data (fill_data),
         .mark_drop (mark_drop),
         .w_empty   (xout_w_empty),
@@ -323,7 +332,7 @@ module ioc #(
     wire [6:0]           item_slot;
     wire                 info_write;
     wire [5:0]           info_row;
-    wire [INFO_BITS-1:0] info_data;
+    wire [3:0]           info_chunks;
     wire                 info_free;
     wire                 item_ready;
     wire                 write_committed;
@@ -335,14 +344,20 @@ module ioc #(
     wire [5:0]           snoop_index;
     wire                 snoop_read_valid;
     wire [5:0]           snoop_read_index;
+    wire [7:0]           snoop_read_id;
     wire                 snoop_check_valid;
     wire [5:0]           snoop_check_index;
+    wire [11:0]          snoop_check_ptag;
     wire [27:0]          snoop_check_tag;
     wire [1:0]           snoop_verdict;
-    wire                 giveup_a_valid;
-    wire [5:0]           giveup_a_index;
-    wire                 giveup_b_valid;
-    wire [5:0]           giveup_b_index;
+    wire                 park_grant_valid;
+    wire [5:0]           park_grant_index;
+    wire [7:0]           park_grant_id;
+    wire                 park_grant_match;
+    wire                 park_fill_valid;
+    wire [5:0]           park_fill_index;
+    wire [7:0]           park_fill_id;
+    wire                 park_fill_match;
     wire [511:0]         snoop_line_data;
     wire [3:0]           snoop_line_poison;
     wire                 rsp_push;
@@ -430,9 +445,7 @@ module ioc #(
         .q     (switch_pending_mesh)
     );
 
-    req_dec #(
-        .INFO_BITS (INFO_BITS)
-    ) u_req_dec (
+    req_dec u_req_dec (
         .clk                (mesh_clk),
         .rst_n              (mesh_rst_n),
         .iss_valid          (iss_valid),
@@ -442,10 +455,11 @@ module ioc #(
         .rsv_ready          (rsv_ready),
         .rsv_slot           (rsv_slot),
         .rsv_take           (rsv_take),
+        .rsv_hdr            (rsv_hdr),
         .mark_drop          (mark_drop),
         .info_write         (info_write),
         .info_row           (info_row),
-        .info_data          (info_data),
+        .info_chunks        (info_chunks),
         .info_free          (info_free),
         .item_valid         (item_valid),
         .item_kind          (item_kind),
@@ -466,6 +480,7 @@ module ioc #(
     ) u_tracker (
         .clk               (mesh_clk),
         .rst_n             (mesh_rst_n),
+        .count_rst_n       (count_rst_n),
         .quiesce           (quiesce_mesh),
         .item_valid        (item_valid),
         .item_kind         (item_kind),
@@ -480,14 +495,20 @@ module ioc #(
         .snoop_index       (snoop_index),
         .snoop_read_valid  (snoop_read_valid),
         .snoop_read_index  (snoop_read_index),
+        .snoop_read_id     (snoop_read_id),
         .snoop_check_valid (snoop_check_valid),
         .snoop_check_index (snoop_check_index),
+        .snoop_check_ptag  (snoop_check_ptag),
         .snoop_check_tag   (snoop_check_tag),
         .snoop_verdict     (snoop_verdict),
-        .giveup_a_valid    (giveup_a_valid),
-        .giveup_a_index    (giveup_a_index),
-        .giveup_b_valid    (giveup_b_valid),
-        .giveup_b_index    (giveup_b_index),
+        .park_grant_valid  (park_grant_valid),
+        .park_grant_index  (park_grant_index),
+        .park_grant_id     (park_grant_id),
+        .park_grant_match  (park_grant_match),
+        .park_fill_valid   (park_fill_valid),
+        .park_fill_index   (park_fill_index),
+        .park_fill_id      (park_fill_id),
+        .park_fill_match   (park_fill_match),
         .req_valid         (req_valid),
         .req_opcode        (req_opcode),
         .req_addr          (req_addr),
@@ -585,16 +606,22 @@ module ioc #(
         .match_index      (snoop_index),
         .read_valid       (snoop_read_valid),
         .read_index       (snoop_read_index),
+        .read_id          (snoop_read_id),
         .check_valid      (snoop_check_valid),
         .check_index      (snoop_check_index),
+        .check_ptag       (snoop_check_ptag),
         .check_tag        (snoop_check_tag),
         .verdict          (snoop_verdict),
         .line_data        (snoop_line_data),
         .line_poison      (snoop_line_poison),
-        .giveup_a_valid   (giveup_a_valid),
-        .giveup_a_index   (giveup_a_index),
-        .giveup_b_valid   (giveup_b_valid),
-        .giveup_b_index   (giveup_b_index),
+        .park_grant_valid (park_grant_valid),
+        .park_grant_index (park_grant_index),
+        .park_grant_id    (park_grant_id),
+        .park_grant_match (park_grant_match),
+        .park_fill_valid  (park_fill_valid),
+        .park_fill_index  (park_fill_index),
+        .park_fill_id     (park_fill_id),
+        .park_fill_match  (park_fill_match),
         .rsp_push         (rsp_push),
         .rsp_push_opcode  (rsp_push_opcode),
         .rsp_push_id      (rsp_push_id),
@@ -645,6 +672,7 @@ module ioc #(
     fab_tx u_fab_tx (
         .clk              (mesh_clk),
         .rst_n            (mesh_rst_n),
+        .count_rst_n      (count_rst_n),
         .scan_en          (scan_en),
         .req_valid        (req_valid),
         .req_opcode       (req_opcode),
@@ -688,15 +716,12 @@ module ioc #(
         .idle             (fab_tx_idle)
     );
 
-    cpl_gen #(
-        .INFO_BITS (INFO_BITS)
-    ) u_cpl_gen (
+    cpl_gen u_cpl_gen (
         .clk             (mesh_clk),
         .rst_n           (mesh_rst_n),
-        .scan_en         (scan_en),
         .info_write      (info_write),
         .info_row        (info_row),
-        .info_data       (info_data),
+        .info_chunks     (info_chunks),
         .query_row       (rsv_slot[5:0]),
         .query_free      (info_free),
         .rdat_fill_valid (rdat_fill_valid),
@@ -710,7 +735,7 @@ module ioc #(
         .serve_poison    (serve_poison),
         .fill_en         (fill_en),
         .fill_slot       (fill_slot),
-        .fill_hdr        (fill_hdr),
+        .fill_ep         (xout_fill_ep),
         .fill_data       (fill_data)
     );
 

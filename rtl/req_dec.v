@@ -1,50 +1,49 @@
 // Inbound request decoder
 
-module req_dec #(
-    parameter INFO_BITS = 83
-) (
-    input  wire                 clk,
-    input  wire                 rst_n,
+module req_dec (
+    input  wire         clk,
+    input  wire         rst_n,
 
     // inbound buffer, issue port
-    input  wire                 iss_valid,
+    input  wire         iss_valid,
     /* verilator lint_off UNUSEDSIGNAL */
     // reserved header bits are ignored
-    input  wire [127:0]         iss_hdr,
+    input  wire [127:0] iss_hdr,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire                 iss_take,
-    input  wire [7:0]           iss_count,
+    output wire         iss_take,
+    input  wire [7:0]   iss_count,
 
-    // outbound buffer reservation
-    input  wire                 rsv_ready,
-    input  wire [6:0]           rsv_slot,
-    output wire                 rsv_take,
-    output reg                  mark_drop,
+    // outbound buffer reservation, with the completion header of the line
+    input  wire         rsv_ready,
+    input  wire [6:0]   rsv_slot,
+    output wire         rsv_take,
+    output wire [127:0] rsv_hdr,
+    output reg          mark_drop,
 
-    // completion fields, kept by slot
-    output wire                 info_write,
-    output wire [5:0]           info_row,
-    output wire [INFO_BITS-1:0] info_data,
-    input  wire                 info_free,
+    // chunks that hold valid bytes, kept by slot
+    output wire         info_write,
+    output wire [5:0]   info_row,
+    output wire [3:0]   info_chunks,
+    input  wire         info_free,
 
     // line requests to the tracker
-    output reg                  item_valid,
-    output reg  [1:0]           item_kind,
-    output reg  [39:0]          item_line,
-    output reg                  item_ep,
-    output reg                  item_token,
-    output reg  [6:0]           item_slot,
-    input  wire                 item_ready,
+    output reg          item_valid,
+    output reg  [1:0]   item_kind,
+    output reg  [39:0]  item_line,
+    output reg          item_ep,
+    output reg          item_token,
+    output reg  [6:0]   item_slot,
+    input  wire         item_ready,
 
     // a write became visible
-    input  wire                 write_committed,
+    input  wire         write_committed,
 
     // io reset handshake
-    input  wire                 hs_req,
-    output reg                  hs_ack,
+    input  wire         hs_req,
+    output reg          hs_ack,
 
-    output reg                  bad_request_toggle,
-    output wire                 idle
+    output reg          bad_request_toggle,
+    output wire         idle
 );
 
     localparam ITEM_TOKEN   = 2'd0;
@@ -187,10 +186,14 @@ module req_dec #(
 
     assign rsv_take = split_emit & ~split_drop;
 
-    // keep the completion fields of the line in its slot's row
-    assign info_write = rsv_take;
-    assign info_row   = rsv_slot[5:0];
-    assign info_data  = {line_chunks, split_last_line, line_count, split_line, line_offset, split_rid, split_tag};
+    // Write the completion header into the slot as it is reserved. Bit 0 is
+    // ep, which the buffer adds when the data arrives.
+    assign rsv_hdr = {48'd0, split_last_line, line_count, split_line, line_offset, split_rid, split_tag, 1'b0};
+
+    // keep the valid chunks for the poison check at fill
+    assign info_write  = rsv_take;
+    assign info_row    = rsv_slot[5:0];
+    assign info_chunks = line_chunks;
 
     // a read starts only when every earlier write is visible
     assign head_act         = head_valid & ~marking;

@@ -5,6 +5,7 @@ module tracker #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 count_rst_n,
     input  wire                 quiesce,
 
     // line requests in arrival order
@@ -25,16 +26,22 @@ module tracker #(
     // snoop stage 3: macro read, stage 4: verdict
     input  wire                 snoop_read_valid,
     input  wire [5:0]           snoop_read_index,
+    input  wire [7:0]           snoop_read_id,
     input  wire                 snoop_check_valid,
     input  wire [5:0]           snoop_check_index,
+    input  wire [11:0]          snoop_check_ptag,
     input  wire [27:0]          snoop_check_tag,
     output wire [1:0]           snoop_verdict,
 
-    // grants that end a parked snoop
-    output wire                 giveup_a_valid,
-    output wire [5:0]           giveup_a_index,
-    output wire                 giveup_b_valid,
-    output wire [5:0]           giveup_b_index,
+    // grants that reach an entry with a parked snoop, GntE and RdOwn data
+    output wire                 park_grant_valid,
+    output wire [5:0]           park_grant_index,
+    output wire [7:0]           park_grant_id,
+    input  wire                 park_grant_match,
+    output wire                 park_fill_valid,
+    output wire [5:0]           park_fill_index,
+    output wire [7:0]           park_fill_id,
+    input  wire                 park_fill_match,
 
     // fabric requests
     output wire                 req_valid,
@@ -194,6 +201,7 @@ module tracker #(
     wire [D-1:0]  ev_grant;
     wire [D-1:0]  ev_giveup;
     wire [D-1:0]  ev_park;
+    wire [D-1:0]  ev_unpark;
     wire [D-1:0]  ev_owned;
     wire [D-1:0]  ev_evict;
     wire [D-1:0]  ev_sent;
@@ -310,11 +318,12 @@ module tracker #(
     wire                 cmp_locked;
     wire                 cmp_go;
     wire                 cmp_parked;
+    wire                 cmp_giveup;
     wire                 rdat_for_read;
     wire                 rdat_locked;
     wire                 rdat_parked;
     wire                 rdat_merge;
-    wire                 rdat_discard;
+    wire                 rdat_giveup;
     wire                 rdat_fill_go;
     wire                 rdat_read_go;
 
@@ -360,10 +369,11 @@ module tracker #(
     wire                 serve_grant;
 
     // snoop verdict
+    wire                 check_held;
     wire                 check_entry;
-    reg                  check_write;
     reg  [1:0]           check_state;
     reg                  check_pending;
+    reg                  check_same_id;
 
     reg  [15:0]          lines_in_count;
     reg  [15:0]          lines_in_gray_count;
@@ -701,10 +711,15 @@ module tracker #(
     assign cmp_locked = locked(cmp_tag);
     assign cmp_parked = entry_parked[cmp_tag];
     assign cmp_go     = cmp_valid & ~cmp_locked;
+    assign cmp_giveup = cmp_go & cmp_parked & park_grant_match;
     assign cmp_take   = cmp_go;
 
-    assign giveup_a_valid = cmp_go & cmp_parked;
-    assign giveup_a_index = cmp_tag;
+    // A grant for an entry with a parked snoop answers the snoop. The entry
+    // gives the grant up only when the snoop recalls this write id, and
+    // keeps it otherwise.
+    assign park_grant_valid = cmp_go & cmp_parked;
+    assign park_grant_index = cmp_tag;
+    assign park_grant_id    = cmp_id;
 
     assign rdat_for_read = rdat_read;
 
@@ -719,17 +734,19 @@ module tracker #(
     assign rdat_fill_slot  = rdat_slot;
     assign rdat_read_go    = rdat_fill_valid & rdat_fill_ready;
 
-    assign rdat_discard = rdat_valid & ~rdat_for_read & ~rdat_locked & rdat_parked;
-    assign fill_valid   = rdat_valid & ~rdat_for_read & ~rdat_locked & ~rdat_parked;
+    assign rdat_giveup  = rdat_valid & ~rdat_for_read & ~rdat_locked & rdat_parked & park_fill_match;
+    assign fill_valid   = rdat_valid & ~rdat_for_read & ~rdat_locked & ~(rdat_parked & park_fill_match);
     assign fill_index   = rdat_tag;
     assign fill_merge   = rdat_merge;
     assign fill_ep      = head_ep;
     assign rdat_fill_go = fill_valid & fill_ready;
 
-    assign rdat_take = rdat_read_go | rdat_discard | rdat_fill_go;
+    assign rdat_take = rdat_read_go | rdat_giveup | rdat_fill_go;
 
-    assign giveup_b_valid = rdat_discard;
-    assign giveup_b_index = rdat_tag;
+    // RdOwn data for an entry with a parked snoop, dropped on a match
+    assign park_fill_valid = rdat_giveup | (rdat_fill_go & rdat_parked);
+    assign park_fill_index = rdat_tag;
+    assign park_fill_id    = rdat_id;
 
     // -------------------------------------------------------------------
     // line store operations: merge first, then writeback, then a served read
@@ -894,27 +911,33 @@ module tracker #(
     // -------------------------------------------------------------------
     // snoop verdict from the entry and the full tag
 
-    // The entry is read in stage 3, while the macros are read. The lock keeps
-    // it unchanged until the verdict, so only the tag compare is left for
-    // stage 4.
+    // The state and the write id are read in stage 3, while the macros are
+    // read. The lock keeps them unchanged until the verdict.
     always @(posedge clk) begin
         if (!rst_n) begin
-            check_write      <= 1'b0;
-            check_state      <= STATE_REQUEST;
-            check_pending    <= 1'b0;
+            check_state   <= STATE_REQUEST;
+            check_pending <= 1'b0;
+            check_same_id <= 1'b0;
         end else if (snoop_read_valid) begin
-            check_write      <= entry_valid[snoop_read_index] & ~entry_read[snoop_read_index];
-            check_state      <= entry_state[snoop_read_index];
-            check_pending    <= entry_write_pending[snoop_read_index];
+            check_state   <= entry_state[snoop_read_index];
+            check_pending <= entry_write_pending[snoop_read_index];
+            check_same_id <= (entry_id[snoop_read_index] == snoop_read_id);
         end
     end
 
-    assign check_entry = snoop_check_valid & check_write & (tag_read_data == snoop_check_tag);
+    // Stage 4 hits only a write entry that is still valid and still has the
+    // snoop's partial tag, because the entry matched in stage 2 may have been
+    // freed since.
+    assign check_held  = entry_valid[snoop_check_index] & ~entry_read[snoop_check_index] &
+                         (entry_ptag[snoop_check_index] == snoop_check_ptag);
+    assign check_entry = snoop_check_valid & check_held & (tag_read_data == snoop_check_tag);
 
+    // A snoop with another write id recalls a grant already written back.
     assign snoop_verdict = ~check_entry                    ? VERDICT_INVALID :
+                           (check_state == STATE_REQUEST)  ? VERDICT_PARK :
+                           ~check_same_id                  ? VERDICT_INVALID :
                            (check_state == STATE_OWNED)    ? VERDICT_FORWARD :
                            (check_state == STATE_GRANTED)  ? VERDICT_GIVEUP :
-                           (check_state == STATE_REQUEST)  ? VERDICT_PARK :
                                                              VERDICT_INVALID;
 
     // -------------------------------------------------------------------
@@ -933,11 +956,12 @@ module tracker #(
                                   (commit_full & at_head) |
                                   (evict_done & (evict_index == k)) |
                                   (check_entry & at_check & (snoop_verdict == VERDICT_FORWARD) & ~check_pending);
-            assign ev_grant[k]  = ((cmp_go & ~cmp_parked & at_cmp) | (rdat_fill_go & ~rdat_merge & at_rdat));
-            assign ev_giveup[k] = (giveup_a_valid & at_cmp) | (rdat_discard & at_rdat) |
+            assign ev_grant[k]  = ((cmp_go & ~cmp_giveup & at_cmp) | (rdat_fill_go & ~rdat_merge & at_rdat));
+            assign ev_giveup[k] = (cmp_giveup & at_cmp) | (rdat_giveup & at_rdat) |
                                   (check_entry & at_check & (snoop_verdict == VERDICT_GIVEUP)) |
                                   (check_entry & at_check & (snoop_verdict == VERDICT_FORWARD) & check_pending);
             assign ev_park[k]   = check_entry & at_check & (snoop_verdict == VERDICT_PARK);
+            assign ev_unpark[k] = (park_grant_valid & at_cmp) | (park_fill_valid & at_rdat);
             assign ev_owned[k]  = (merge_start & at_head) | (rdat_fill_go & rdat_merge & at_rdat);
             assign ev_evict[k]  = evict_start & (evict_candidate == k);
             assign ev_sent[k]   = again_send & req_ready & (again_index == k);
@@ -991,6 +1015,9 @@ module tracker #(
                     if (ev_park[e]) begin
                         entry_parked[e] <= 1'b1;
                     end
+                    if (ev_unpark[e]) begin
+                        entry_parked[e] <= 1'b0;
+                    end
                     if (ev_owned[e]) begin
                         entry_state[e] <= STATE_OWNED;
                         if (rdat_fill_go & rdat_merge) begin
@@ -1011,15 +1038,23 @@ module tracker #(
     // -------------------------------------------------------------------
     // write lines made visible, in Gray for the register side
 
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            committed_q <= 1'b0;
+        end else begin
+            committed_q <= write_committed;
+        end
+    end
+
+    // The count is cleared only at power-on, so that a mesh reset loses no
+    // count on its way to the register file.
     assign lines_in_next = lines_in_count + {15'd0, committed_q};
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            committed_q         <= 1'b0;
+        if (!count_rst_n) begin
             lines_in_count      <= 16'd0;
             lines_in_gray_count <= 16'd0;
         end else begin
-            committed_q         <= write_committed;
             lines_in_count      <= lines_in_next;
             lines_in_gray_count <= lines_in_next ^ (lines_in_next >> 1);
         end

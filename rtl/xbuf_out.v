@@ -7,9 +7,10 @@ module xbuf_out (
     output wire         rsv_ready,
     input  wire         rsv_take,
     output wire [6:0]   rsv_slot,
+    input  wire [127:0] rsv_hdr,
     input  wire         fill_en,
     input  wire [6:0]   fill_slot,
-    input  wire [127:0] fill_hdr,
+    input  wire         fill_ep,
     input  wire [511:0] fill_data,
     input  wire         mark_drop,
     output wire         w_empty,
@@ -32,6 +33,7 @@ module xbuf_out (
     reg  [127:0] reserved;
     reg  [127:0] filled;
     reg  [127:0] drop;
+    reg  [127:0] poisoned;
     wire [7:0]   reserve_pointer_next;
     wire [7:0]   publish_pointer_next;
     wire         publish;
@@ -50,10 +52,13 @@ module xbuf_out (
     reg  [7:0]   read_gray;
     reg          read_valid;
     reg          read_drop;
+    reg          read_poisoned;
     wire [7:0]   read_pointer_step;
     wire [7:0]   read_pointer_next;
     wire         drop_here;
     wire         drop_after;
+    wire         poisoned_here;
+    wire         poisoned_after;
     wire         read_available;
     wire         read_enable;
     wire [127:0] stored_hdr;
@@ -104,6 +109,13 @@ module xbuf_out (
     // still be reading published slots while the write side is in reset.
     always @(posedge wclk) begin
         drop <= (drop & ~reserve_select) | ({128{mark_drop}} & (reserved | reserve_select));
+    end
+
+    // Keep the ep bit of each completion apart from its header, which is
+    // written at reservation, before the data and its poison are known. The
+    // flags have no reset, for the same reason as the drop flags.
+    always @(posedge wclk) begin
+        poisoned <= (poisoned & ~fill_select) | ({128{fill_ep}} & fill_select);
     end
 
     // bring the freed pointer over from the io side
@@ -167,9 +179,12 @@ module xbuf_out (
     assign read_enable       = (read_pointer != published_binary);
     assign drop_here         = drop[read_pointer[6:0]];
     assign drop_after        = drop[read_pointer_step[6:0]];
+    assign poisoned_here     = poisoned[read_pointer[6:0]];
+    assign poisoned_after    = poisoned[read_pointer_step[6:0]];
 
-    // The drop flags are mesh flops read like macro words: a flag is stable
-    // from publish until the slot is reserved again.
+    // The drop and ep flags are mesh flops read like macro words: a flag is
+    // stable from publish until the slot is reserved or filled again. Both
+    // candidates are read ahead, so that the late rd_take only selects.
     always @(posedge rclk) begin
         if (!rrst_n) begin
             published_binary <= 8'd0;
@@ -177,26 +192,28 @@ module xbuf_out (
             read_gray        <= 8'd0;
             read_valid       <= 1'b0;
             read_drop        <= 1'b0;
+            read_poisoned    <= 1'b0;
         end else begin
             published_binary <= publish_convert;
             read_pointer     <= read_pointer_next;
             read_gray        <= read_pointer_next ^ (read_pointer_next >> 1);
             read_valid       <= read_available;
             if (read_available) begin
-                read_drop <= rd_take ? drop_after : drop_here;
+                read_drop     <= rd_take ? drop_after : drop_here;
+                read_poisoned <= rd_take ? poisoned_after : poisoned_here;
             end
         end
     end
 
     assign rd_valid = read_valid;
-    assign rd_hdr   = {stored_hdr[127] | read_drop, stored_hdr[126:0]};
+    assign rd_hdr   = {stored_hdr[127] | read_drop, stored_hdr[126:1], stored_hdr[0] | read_poisoned};
 
     // storage
     ram_2clk_128x64 u_hdr0 (
         .wclk  (wclk),
-        .wen   (fill_en),
-        .waddr (fill_slot),
-        .wdata (fill_hdr[63:0]),
+        .wen   (rsv_take),
+        .waddr (reserve_pointer[6:0]),
+        .wdata (rsv_hdr[63:0]),
         .rclk  (rclk),
         .ren   (read_enable),
         .raddr (read_pointer_next[6:0]),
@@ -205,9 +222,9 @@ module xbuf_out (
 
     ram_2clk_128x64 u_hdr1 (
         .wclk  (wclk),
-        .wen   (fill_en),
-        .waddr (fill_slot),
-        .wdata (fill_hdr[127:64]),
+        .wen   (rsv_take),
+        .waddr (reserve_pointer[6:0]),
+        .wdata (rsv_hdr[127:64]),
         .rclk  (rclk),
         .ren   (read_enable),
         .raddr (read_pointer_next[6:0]),

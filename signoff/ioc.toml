@@ -83,8 +83,8 @@ reason = "the mode select and the clock switch enables, which change only under 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ob_xbuf.drop"]
-reason = "a slot's drop flag is written before the slot's pointer crosses to io, and io reads it only behind that synchronised pointer"
+from = ["u_ob_xbuf.drop", "u_ob_xbuf.poisoned"]
+reason = "a slot's drop and poison flags are written before the slot's pointer crosses to io, and io reads them only behind that synchronised pointer"
 
 # Scan is inserted by the layout flow
 [[inserted]]
