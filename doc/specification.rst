@@ -60,7 +60,7 @@ completions in request order.
 | ``fab_tx``,  | mesh   | the six fabric channels and their credit counts        |
 | ``fab_rx``   |        |                                                        |
 +--------------+--------+--------------------------------------------------------+
-| ``cpl_gen``  | mesh   | completion headers, poison of the requested chunks     |
+| ``cpl_gen``  | mesh   | valid chunks of each outbound slot, completion poison  |
 +--------------+--------+--------------------------------------------------------+
 | ``io_tx``    | io     | reads the outbound buffer and drives ``io_out``        |
 +--------------+--------+--------------------------------------------------------+
@@ -117,8 +117,9 @@ tag buffer write, request lookup. Stage four takes the newest copy of the
 line: the merge being registered, then the merge write register, then the
 fill holding register, then the line store output. A stage-four hit frees the
 entry, drops a merge that has not started (that write asks for ownership
-again) and cancels a pending writeback. A fill that arrives for an entry with
-a held snoop gives the entry up. A request to a line waits at the issue
+again) and cancels a pending writeback. A fill or grant that arrives for an
+entry with a held snoop gives the entry up when its write id equals the
+snoop's, and answers the snoop RspI otherwise. A request to a line waits at the issue
 pointer while a RdCur for the line is in flight.
 
 Throughput
