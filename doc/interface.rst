@@ -222,7 +222,7 @@ address order. The last beat has ``last`` set.
 +---------+---------+--------------------------------------------------------+
 | bits    | field   | meaning                                                |
 +=========+=========+========================================================+
-| 0       | ep      | a chunk that holds a valid byte of this beat is poisoned|
+| 0       | ep      | a chunk holding a valid byte of this beat is poisoned  |
 +---------+---------+--------------------------------------------------------+
 | 10:1    | tag     | tag of the read                                        |
 +---------+---------+--------------------------------------------------------+
