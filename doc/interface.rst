@@ -17,21 +17,44 @@ bytes, and chunk ``c`` holds bytes ``16c`` to ``16c+15``.
 Clocks, modes and domains
 -------------------------
 
-+---------------+-----------+----------+--------+-------------+
-| port          | frequency | period   | domain | mode        |
-+===============+===========+==========+========+=============+
-| clk_mesh      | 850 MHz   | 1176 ps  | mesh   | FULL        |
-+---------------+-----------+----------+--------+-------------+
-| clk_mesh_half | 425 MHz   | 2352 ps  | mesh   | HALF        |
-+---------------+-----------+----------+--------+-------------+
-| clk_io_g5     | 1000 MHz  | 1000 ps  | io     | FULL        |
-+---------------+-----------+----------+--------+-------------+
-| clk_io_g4     | 500 MHz   | 2000 ps  | io     | HALF        |
-+---------------+-----------+----------+--------+-------------+
-| clk_reg       | 100 MHz   | 10000 ps | reg    | FULL, HALF  |
-+---------------+-----------+----------+--------+-------------+
-| tclk          | 100 MHz   | 10000 ps | all    | SHIFT       |
-+---------------+-----------+----------+--------+-------------+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - period
+     - domain
+     - mode
+   * - clk_mesh
+     - 850 MHz
+     - 1176 ps
+     - mesh
+     - FULL
+   * - clk_mesh_half
+     - 425 MHz
+     - 2352 ps
+     - mesh
+     - HALF
+   * - clk_io_g5
+     - 1000 MHz
+     - 1000 ps
+     - io
+     - FULL
+   * - clk_io_g4
+     - 500 MHz
+     - 2000 ps
+     - io
+     - HALF
+   * - clk_reg
+     - 100 MHz
+     - 10000 ps
+     - reg
+     - FULL, HALF
+   * - tclk
+     - 100 MHz
+     - 10000 ps
+     - all
+     - SHIFT
 
 Each domain has one glitch-free clock switch. The mesh switch selects
 ``clk_mesh`` in FULL and ``clk_mesh_half`` in HALF, the io switch selects
@@ -46,127 +69,309 @@ reg domain.
 Ports
 -----
 
-+--------------------+-----+-------+--------+-------------------------------------------+
-| port               | dir | width | domain | meaning                                   |
-+====================+=====+=======+========+===========================================+
-| clk_mesh           | in  | 1     |        | mesh clock in FULL                        |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| clk_mesh_half      | in  | 1     |        | mesh clock in HALF                        |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| clk_io_g5          | in  | 1     |        | io clock in FULL                          |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| clk_io_g4          | in  | 1     |        | io clock in HALF                          |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| clk_reg            | in  | 1     |        | register clock                            |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| tclk               | in  | 1     |        | scan shift clock                          |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| rst_mesh_n         | in  | 1     | async  | mesh reset, active low                    |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| rst_io_n           | in  | 1     | async  | io reset, active low                      |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| rst_reg_n          | in  | 1     | async  | register reset, active low                |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| scan_mode          | in  | 1     | static | 1 selects tclk in every domain            |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| scan_en            | in  | 1     | tclk   | 1 shifts the scan chains                  |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| scan_in            | in  | 16    | tclk   | chain inputs                              |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| scan_out           | out | 16    | tclk   | chain outputs                             |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| io_in_valid        | in  | 1     | io     | request beat valid                        |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| io_in_ready        | out | 1     | io     | request beat accepted                     |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| io_in_hdr          | in  | 128   | io     | request header                            |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| io_in_data         | in  | 512   | io     | write data of one line                    |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| io_in_be           | in  | 64    | io     | byte enables of the write                 |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| io_out_valid       | out | 1     | io     | completion beat valid                     |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| io_out_ready       | in  | 1     | io     | completion beat accepted                  |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| io_out_hdr         | out | 128   | io     | completion header                         |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| io_out_data        | out | 512   | io     | read data of one line                     |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_req_valid     | out | 1     | mesh   | request valid                             |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_req_opcode    | out | 3     | mesh   | RdCur, RdOwn or InvOwn                    |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_req_addr      | out | 40    | mesh   | line address                              |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_req_tag       | out | 6     | mesh   | tracker entry                             |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_req_credit    | in  | 1     | mesh   | one request credit returned               |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_snp_valid     | in  | 1     | mesh   | snoop valid                               |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_snp_opcode    | in  | 2     | mesh   | SnpInv                                    |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_snp_addr      | in  | 40    | mesh   | line address                              |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_snp_id        | in  | 8     | mesh   | write id of the grant that is recalled    |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_snp_credit    | out | 1     | mesh   | one snoop credit returned                 |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_rsp_valid     | out | 1     | mesh   | snoop response valid                      |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_rsp_opcode    | out | 2     | mesh   | RspI, RspFwd or RspIGiveUp                |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_rsp_id        | out | 8     | mesh   | write id of the snoop                     |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_rsp_credit    | in  | 1     | mesh   | one response credit returned              |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_cmp_valid     | in  | 1     | mesh   | completion valid                          |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_cmp_opcode    | in  | 2     | mesh   | GntE                                      |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_cmp_tag       | in  | 6     | mesh   | tracker entry of the request              |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_cmp_id        | in  | 8     | mesh   | write id chosen by the home               |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_cmp_credit    | out | 1     | mesh   | one completion credit returned            |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_wdat_valid    | out | 1     | mesh   | write data valid                          |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_wdat_opcode   | out | 2     | mesh   | WbData or SnpData                         |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_wdat_data     | out | 512   | mesh   | line data                                 |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_wdat_poison   | out | 4     | mesh   | poison of each chunk                      |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_wdat_id       | out | 8     | mesh   | write id of the grant                     |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_wdat_credit   | in  | 1     | mesh   | one write data credit returned            |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_rdat_valid    | in  | 1     | mesh   | read data valid                           |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_rdat_data     | in  | 512   | mesh   | line data                                 |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_rdat_poison   | in  | 4     | mesh   | poison of each chunk                      |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_rdat_tag      | in  | 6     | mesh   | tracker entry of the request              |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_rdat_id       | in  | 8     | mesh   | write id (RdOwn), zero for RdCur          |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| mesh_rdat_credit   | out | 1     | mesh   | one read data credit returned             |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| reg_req            | in  | 1     | reg    | access request                            |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| reg_wr             | in  | 1     | reg    | 1 for a write                             |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| reg_addr           | in  | 8     | reg    | byte address of the register              |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| reg_wdata          | in  | 32    | reg    | write data                                |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| reg_ack            | out | 1     | reg    | access done                               |
-+--------------------+-----+-------+--------+-------------------------------------------+
-| reg_rdata          | out | 32    | reg    | read data, valid with reg_ack             |
-+--------------------+-----+-------+--------+-------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - domain
+     - meaning
+   * - clk_mesh
+     - in
+     - 1
+     -  
+     - mesh clock in FULL
+   * - clk_mesh_half
+     - in
+     - 1
+     -  
+     - mesh clock in HALF
+   * - clk_io_g5
+     - in
+     - 1
+     -  
+     - io clock in FULL
+   * - clk_io_g4
+     - in
+     - 1
+     -  
+     - io clock in HALF
+   * - clk_reg
+     - in
+     - 1
+     -  
+     - register clock
+   * - tclk
+     - in
+     - 1
+     -  
+     - scan shift clock
+   * - rst_mesh_n
+     - in
+     - 1
+     - async
+     - mesh reset, active low
+   * - rst_io_n
+     - in
+     - 1
+     - async
+     - io reset, active low
+   * - rst_reg_n
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - 1 selects tclk in every domain
+   * - scan_en
+     - in
+     - 1
+     - tclk
+     - 1 shifts the scan chains
+   * - scan_in
+     - in
+     - 16
+     - tclk
+     - chain inputs
+   * - scan_out
+     - out
+     - 16
+     - tclk
+     - chain outputs
+   * - io_in_valid
+     - in
+     - 1
+     - io
+     - request beat valid
+   * - io_in_ready
+     - out
+     - 1
+     - io
+     - request beat accepted
+   * - io_in_hdr
+     - in
+     - 128
+     - io
+     - request header
+   * - io_in_data
+     - in
+     - 512
+     - io
+     - write data of one line
+   * - io_in_be
+     - in
+     - 64
+     - io
+     - byte enables of the write
+   * - io_out_valid
+     - out
+     - 1
+     - io
+     - completion beat valid
+   * - io_out_ready
+     - in
+     - 1
+     - io
+     - completion beat accepted
+   * - io_out_hdr
+     - out
+     - 128
+     - io
+     - completion header
+   * - io_out_data
+     - out
+     - 512
+     - io
+     - read data of one line
+   * - mesh_req_valid
+     - out
+     - 1
+     - mesh
+     - request valid
+   * - mesh_req_opcode
+     - out
+     - 3
+     - mesh
+     - RdCur, RdOwn or InvOwn
+   * - mesh_req_addr
+     - out
+     - 40
+     - mesh
+     - line address
+   * - mesh_req_tag
+     - out
+     - 6
+     - mesh
+     - tracker entry
+   * - mesh_req_credit
+     - in
+     - 1
+     - mesh
+     - one request credit returned
+   * - mesh_snp_valid
+     - in
+     - 1
+     - mesh
+     - snoop valid
+   * - mesh_snp_opcode
+     - in
+     - 2
+     - mesh
+     - SnpInv
+   * - mesh_snp_addr
+     - in
+     - 40
+     - mesh
+     - line address
+   * - mesh_snp_id
+     - in
+     - 8
+     - mesh
+     - write id of the grant that is recalled
+   * - mesh_snp_credit
+     - out
+     - 1
+     - mesh
+     - one snoop credit returned
+   * - mesh_rsp_valid
+     - out
+     - 1
+     - mesh
+     - snoop response valid
+   * - mesh_rsp_opcode
+     - out
+     - 2
+     - mesh
+     - RspI, RspFwd or RspIGiveUp
+   * - mesh_rsp_id
+     - out
+     - 8
+     - mesh
+     - write id of the snoop
+   * - mesh_rsp_credit
+     - in
+     - 1
+     - mesh
+     - one response credit returned
+   * - mesh_cmp_valid
+     - in
+     - 1
+     - mesh
+     - completion valid
+   * - mesh_cmp_opcode
+     - in
+     - 2
+     - mesh
+     - GntE
+   * - mesh_cmp_tag
+     - in
+     - 6
+     - mesh
+     - tracker entry of the request
+   * - mesh_cmp_id
+     - in
+     - 8
+     - mesh
+     - write id chosen by the home
+   * - mesh_cmp_credit
+     - out
+     - 1
+     - mesh
+     - one completion credit returned
+   * - mesh_wdat_valid
+     - out
+     - 1
+     - mesh
+     - write data valid
+   * - mesh_wdat_opcode
+     - out
+     - 2
+     - mesh
+     - WbData or SnpData
+   * - mesh_wdat_data
+     - out
+     - 512
+     - mesh
+     - line data
+   * - mesh_wdat_poison
+     - out
+     - 4
+     - mesh
+     - poison of each chunk
+   * - mesh_wdat_id
+     - out
+     - 8
+     - mesh
+     - write id of the grant
+   * - mesh_wdat_credit
+     - in
+     - 1
+     - mesh
+     - one write data credit returned
+   * - mesh_rdat_valid
+     - in
+     - 1
+     - mesh
+     - read data valid
+   * - mesh_rdat_data
+     - in
+     - 512
+     - mesh
+     - line data
+   * - mesh_rdat_poison
+     - in
+     - 4
+     - mesh
+     - poison of each chunk
+   * - mesh_rdat_tag
+     - in
+     - 6
+     - mesh
+     - tracker entry of the request
+   * - mesh_rdat_id
+     - in
+     - 8
+     - mesh
+     - write id (RdOwn), zero for RdCur
+   * - mesh_rdat_credit
+     - out
+     - 1
+     - mesh
+     - one read data credit returned
+   * - reg_req
+     - in
+     - 1
+     - reg
+     - access request
+   * - reg_wr
+     - in
+     - 1
+     - reg
+     - 1 for a write
+   * - reg_addr
+     - in
+     - 8
+     - reg
+     - byte address of the register
+   * - reg_wdata
+     - in
+     - 32
+     - reg
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - reg
+     - access done
+   * - reg_rdata
+     - out
+     - 32
+     - reg
+     - read data, valid with reg_ack
 
 Controller interface
 --------------------
@@ -182,23 +387,33 @@ Request header
 Each inbound beat is one request. A write carries one line or part of one
 line. A read carries no data and can cover up to 4096 bytes.
 
-+---------+---------+------------------------------------------------------+
-| bits    | field   | meaning                                              |
-+=========+=========+======================================================+
-| 1:0     | kind    | 0 posted write (MWr), 1 read (MRd), 2 and 3 reserved |
-+---------+---------+------------------------------------------------------+
-| 2       | ep      | the write data is poisoned                           |
-+---------+---------+------------------------------------------------------+
-| 12:3    | tag     | PCIe tag, returned in the completion                 |
-+---------+---------+------------------------------------------------------+
-| 28:13   | rid     | requester id, returned in the completion             |
-+---------+---------+------------------------------------------------------+
-| 74:29   | address | byte address                                         |
-+---------+---------+------------------------------------------------------+
-| 87:75   | length  | read length in bytes, 1 to 4096 (reads only)         |
-+---------+---------+------------------------------------------------------+
-| 127:88  |         | reserved, must be zero                               |
-+---------+---------+------------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - kind
+     - 0 posted write (MWr), 1 read (MRd), 2 and 3 reserved
+   * - 2
+     - ep
+     - the write data is poisoned
+   * - 12:3
+     - tag
+     - PCIe tag, returned in the completion
+   * - 28:13
+     - rid
+     - requester id, returned in the completion
+   * - 74:29
+     - address
+     - byte address
+   * - 87:75
+     - length
+     - read length in bytes, 1 to 4096 (reads only)
+   * - 127:88
+     -  
+     - reserved, must be zero
 
 A write updates the bytes of line ``address[45:6]`` whose ``io_in_be`` bit is
 set with the matching bytes of ``io_in_data``. Address bits 5 to 0 of a write
@@ -219,23 +434,33 @@ Completion header
 A read is answered by one completion beat for each line that it touches, in
 address order. The last beat has ``last`` set.
 
-+---------+---------+--------------------------------------------------------+
-| bits    | field   | meaning                                                |
-+=========+=========+========================================================+
-| 0       | ep      | a chunk holding a valid byte of this beat is poisoned  |
-+---------+---------+--------------------------------------------------------+
-| 10:1    | tag     | tag of the read                                        |
-+---------+---------+--------------------------------------------------------+
-| 26:11   | rid     | requester id of the read                               |
-+---------+---------+--------------------------------------------------------+
-| 72:27   | address | byte address of the first valid byte of this beat      |
-+---------+---------+--------------------------------------------------------+
-| 78:73   | count   | number of valid bytes in this beat, minus one          |
-+---------+---------+--------------------------------------------------------+
-| 79      | last    | last beat of the read                                  |
-+---------+---------+--------------------------------------------------------+
-| 127:80  |         | zero                                                   |
-+---------+---------+--------------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ep
+     - a chunk holding a valid byte of this beat is poisoned
+   * - 10:1
+     - tag
+     - tag of the read
+   * - 26:11
+     - rid
+     - requester id of the read
+   * - 72:27
+     - address
+     - byte address of the first valid byte of this beat
+   * - 78:73
+     - count
+     - number of valid bytes in this beat, minus one
+   * - 79
+     - last
+     - last beat of the read
+   * - 127:80
+     -  
+     - zero
 
 ``io_out_data`` carries the whole line that holds the beat's valid bytes,
 each byte at its own position in the line. Bytes outside the valid range are
@@ -289,21 +514,37 @@ mesh stop may send in the mesh cycle after the one in which it sees the
 credit. A message that arrives without a credit is lost and is an
 integration error.
 
-+----------+-----------+-------+------------------------------------------------+
-| channel  | direction | depth | note                                           |
-+==========+===========+=======+================================================+
-| req      | out       | 16    |                                                |
-+----------+-----------+-------+------------------------------------------------+
-| rsp      | out       | 8     | used by snoop responses only                   |
-+----------+-----------+-------+------------------------------------------------+
-| wdat     | out       | 16    | 4 credits are kept for snoop data              |
-+----------+-----------+-------+------------------------------------------------+
-| snp      | in        | 4     | a credit returns when the snoop is answered    |
-+----------+-----------+-------+------------------------------------------------+
-| cmp      | in        | 4     |                                                |
-+----------+-----------+-------+------------------------------------------------+
-| rdat     | in        | 4     |                                                |
-+----------+-----------+-------+------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - direction
+     - depth
+     - note
+   * - req
+     - out
+     - 16
+     -  
+   * - rsp
+     - out
+     - 8
+     - used by snoop responses only
+   * - wdat
+     - out
+     - 16
+     - 4 credits are kept for snoop data
+   * - snp
+     - in
+     - 4
+     - a credit returns when the snoop is answered
+   * - cmp
+     - in
+     - 4
+     -  
+   * - rdat
+     - in
+     - 4
+     -  
 
 Because a snoop credit returns only when its response has been sent, at most
 four snoops are in the IOC at a time. WbData is sent only while more than four
@@ -312,33 +553,57 @@ four snoops are in the IOC at a time. WbData is sent only while more than four
 Messages
 ~~~~~~~~
 
-+---------+--------+---------+-----------------------------------------------------+
-| channel | opcode | name    | meaning                                             |
-+=========+========+=========+=====================================================+
-| req     | 1      | RdCur   | read the current copy of a line, without ownership  |
-+---------+--------+---------+-----------------------------------------------------+
-| req     | 2      | RdOwn   | read a line and take ownership                      |
-+---------+--------+---------+-----------------------------------------------------+
-| req     | 3      | InvOwn  | take ownership of a line without its data           |
-+---------+--------+---------+-----------------------------------------------------+
-| snp     | 1      | SnpInv  | give up the line, with its data if modified          |
-+---------+--------+---------+-----------------------------------------------------+
-| rsp     | 1      | RspI    | the IOC holds no copy of the line                   |
-+---------+--------+---------+-----------------------------------------------------+
-| rsp     | 2      | RspFwd  | the IOC gives up a modified line, SnpData follows   |
-+---------+--------+---------+-----------------------------------------------------+
-| rsp     | 3      | RspIGiveUp | the IOC gives up a line that it was granted but |
-|         |        |         | has not written, and sends no WbData for it         |
-+---------+--------+---------+-----------------------------------------------------+
-| cmp     | 1      | GntE    | an InvOwn is granted, with a write id               |
-+---------+--------+---------+-----------------------------------------------------+
-| wdat    | 1      | WbData  | writeback of an owned line, with its write id       |
-+---------+--------+---------+-----------------------------------------------------+
-| wdat    | 2      | SnpData | data of a line given up by RspFwd, with its write id|
-+---------+--------+---------+-----------------------------------------------------+
-| rdat    |        |         | data for RdCur (id 0) or RdOwn (id = write id); an  |
-|         |        |         | RdOwn's data is its grant                           |
-+---------+--------+---------+-----------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - opcode
+     - name
+     - meaning
+   * - req
+     - 1
+     - RdCur
+     - read the current copy of a line, without ownership
+   * - req
+     - 2
+     - RdOwn
+     - read a line and take ownership
+   * - req
+     - 3
+     - InvOwn
+     - take ownership of a line without its data
+   * - snp
+     - 1
+     - SnpInv
+     - give up the line, with its data if modified
+   * - rsp
+     - 1
+     - RspI
+     - the IOC holds no copy of the line
+   * - rsp
+     - 2
+     - RspFwd
+     - the IOC gives up a modified line, SnpData follows
+   * - rsp
+     - 3
+     - RspIGiveUp
+     - the IOC gives up a line that it was granted but has not written, and sends no WbData for it
+   * - cmp
+     - 1
+     - GntE
+     - an InvOwn is granted, with a write id
+   * - wdat
+     - 1
+     - WbData
+     - writeback of an owned line, with its write id
+   * - wdat
+     - 2
+     - SnpData
+     - data of a line given up by RspFwd, with its write id
+   * - rdat
+     -  
+     -  
+     - data for RdCur (id 0) or RdOwn (id = write id); an RdOwn's data is its grant
 
 Every request gets exactly one answer, addressed by ``tag``: RdCur and RdOwn
 one ``mesh_rdat`` message, InvOwn one GntE. Answers may come in any order. A
@@ -372,23 +637,19 @@ A snoop names its line and the write id of the grant that it recalls. The
 response carries the same id. The IOC compares the id with the write id of
 the grant that it holds for the line.
 
-+----------------------------------------------+-------------------------------+
-| state of the snooped line in the IOC         | response                      |
-+==============================================+===============================+
-| no entry, a RdCur in flight, or a grant with | RspI                          |
-| another write id                             |                               |
-+----------------------------------------------+-------------------------------+
-| owned and modified (merged partial writes),  | RspFwd, then SnpData with the |
-| same write id                                | merged data and poison        |
-+----------------------------------------------+-------------------------------+
-| granted, write not yet visible, same write id| RspIGiveUp; the write asks    |
-|                                              | for ownership again           |
-+----------------------------------------------+-------------------------------+
-| ownership requested, grant not yet arrived   | held until the grant arrives, |
-|                                              | then RspIGiveUp if the grant  |
-|                                              | has the snoop's write id and  |
-|                                              | RspI otherwise                |
-+----------------------------------------------+-------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - state of the snooped line in the IOC
+     - response
+   * - no entry, a RdCur in flight, or a grant with another write id
+     - RspI
+   * - owned and modified (merged partial writes), same write id
+     - RspFwd, then SnpData with the merged data and poison
+   * - granted, write not yet visible, same write id
+     - RspIGiveUp; the write asks for ownership again
+   * - ownership requested, grant not yet arrived
+     - held until the grant arrives, then RspIGiveUp if the grant has the snoop's write id and RspI otherwise
 
 A snoop that hits an owned line sends its SnpData at most six mesh cycles
 after the snoop was taken, whatever other traffic is waiting. A snoop that
@@ -436,45 +697,71 @@ stay at 1 to start the next access at once. Every access is acknowledged.
 Reads of unmapped addresses return zero and writes to them are ignored.
 Address bits 1 and 0 are ignored.
 
-+---------+------------+--------+----------------------------------------------------+
-| address | name       | access | fields                                             |
-+=========+============+========+====================================================+
-| 0x00    | CTRL       | rw     | bit 0 QUIESCE                                      |
-+---------+------------+--------+----------------------------------------------------+
-| 0x04    | MODE       | rw     | bit 0 requested mode (0 FULL, 1 HALF)              |
-+---------+------------+--------+----------------------------------------------------+
-| 0x08    | STATUS     | ro     | bit 0 QUIESCED, bit 1 mesh switch on its HALF      |
-|         |            |        | source, bit 2 io switch on its HALF source         |
-+---------+------------+--------+----------------------------------------------------+
-| 0x0C    | ERROR      | rw1c   | sticky error log, see below                        |
-+---------+------------+--------+----------------------------------------------------+
-| 0x10    | LINES_IN   | ro     | write lines made visible                           |
-+---------+------------+--------+----------------------------------------------------+
-| 0x14    | LINES_OUT  | ro     | read completion beats sent                         |
-+---------+------------+--------+----------------------------------------------------+
-| 0x18    | SNOOPS     | ro     | snoops answered                                    |
-+---------+------------+--------+----------------------------------------------------+
-| 0x1C    | PARAM      | ro     | bits 6:0 TRACKER_DEPTH                             |
-+---------+------------+--------+----------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - CTRL
+     - rw
+     - bit 0 QUIESCE
+   * - 0x04
+     - MODE
+     - rw
+     - bit 0 requested mode (0 FULL, 1 HALF)
+   * - 0x08
+     - STATUS
+     - ro
+     - bit 0 QUIESCED, bit 1 mesh switch on its HALF source, bit 2 io switch on its HALF source
+   * - 0x0C
+     - ERROR
+     - rw1c
+     - sticky error log, see below
+   * - 0x10
+     - LINES_IN
+     - ro
+     - write lines made visible
+   * - 0x14
+     - LINES_OUT
+     - ro
+     - read completion beats sent
+   * - 0x18
+     - SNOOPS
+     - ro
+     - snoops answered
+   * - 0x1C
+     - PARAM
+     - ro
+     - bits 6:0 TRACKER_DEPTH
 
 MODE_STATUS is STATUS bits 2 and 1. It matches MODE when both bits equal
 MODE bit 0. The counters are 32 bits wide, count from zero after a register
 reset and wrap. They may lag the events by a few reg cycles.
 
-+-----+----------------+------------------------------------------------------+
-| bit | name           | set when                                             |
-+=====+================+======================================================+
-| 0   | SWITCH_TRAFFIC | a snoop, completion, data or credit arrives from the |
-|     |                | mesh stop between a MODE write and MODE_STATUS match |
-+-----+----------------+------------------------------------------------------+
-| 1   | MODE_IGNORED   | MODE is written while QUIESCED is 0                  |
-+-----+----------------+------------------------------------------------------+
-| 2   | BAD_REQUEST    | a request is dropped (reserved kind, bad length)     |
-+-----+----------------+------------------------------------------------------+
-| 3   | MESH_RESET     | ``rst_mesh_n`` was asserted while QUIESCED was 0     |
-+-----+----------------+------------------------------------------------------+
-| 4   | IO_RESET       | ``rst_io_n`` was asserted while QUIESCED was 0       |
-+-----+----------------+------------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set when
+   * - 0
+     - SWITCH_TRAFFIC
+     - a snoop, completion, data or credit arrives from the mesh stop between a MODE write and MODE_STATUS match
+   * - 1
+     - MODE_IGNORED
+     - MODE is written while QUIESCED is 0
+   * - 2
+     - BAD_REQUEST
+     - a request is dropped (reserved kind, bad length)
+   * - 3
+     - MESH_RESET
+     - ``rst_mesh_n`` was asserted while QUIESCED was 0
+   * - 4
+     - IO_RESET
+     - ``rst_io_n`` was asserted while QUIESCED was 0
 
 Quiesce and mode change
 -----------------------
@@ -513,26 +800,17 @@ through every reset. After power-up all three resets must be asserted together
 for at least 8 cycles of each selected clock, and the switches then select
 FULL.
 
-+-------------+------------------------------------------------------------------+
-| reset alone | outcome                                                          |
-+=============+==================================================================+
-| rst_io_n    | Writes already accepted are completed with their own data. Reads |
-|             | accepted before the reset, whether waiting or in flight, get no  |
-|             | completion, and completions queued for the controller are        |
-|             | dropped. ``io_in_ready`` and ``io_out_valid`` stay 0 until the   |
-|             | mesh side has marked those reads, some mesh cycles after the     |
-|             | reset ends. ERROR.IO_RESET is set if the IOC was not quiesced.   |
-+-------------+------------------------------------------------------------------+
-| rst_mesh_n  | The tracker, the owned lines, the credit counts and both         |
-|             | crossing buffers are cleared. Accepted writes and reads that had |
-|             | not completed are lost. The mesh stop's channel ends are reset   |
-|             | with it. ``io_in_ready`` and ``io_out_valid`` stay 0 until both  |
-|             | the mesh domain and the buffers' io sides are out of reset.      |
-|             | ERROR.MESH_RESET is set if the IOC was not quiesced.             |
-+-------------+------------------------------------------------------------------+
-| rst_reg_n   | CTRL, ERROR and the counters are cleared. MODE takes the value   |
-|             | of MODE_STATUS, so no switch moves.                              |
-+-------------+------------------------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - outcome
+   * - rst_io_n
+     - Writes already accepted are completed with their own data. Reads accepted before the reset, whether waiting or in flight, get no completion, and completions queued for the controller are dropped. ``io_in_ready`` and ``io_out_valid`` stay 0 until the mesh side has marked those reads, some mesh cycles after the reset ends. ERROR.IO_RESET is set if the IOC was not quiesced.
+   * - rst_mesh_n
+     - The tracker, the owned lines, the credit counts and both crossing buffers are cleared. Accepted writes and reads that had not completed are lost. The mesh stop's channel ends are reset with it. ``io_in_ready`` and ``io_out_valid`` stay 0 until both the mesh domain and the buffers' io sides are out of reset. ERROR.MESH_RESET is set if the IOC was not quiesced.
+   * - rst_reg_n
+     - CTRL, ERROR and the counters are cleared. MODE takes the value of MODE_STATUS, so no switch moves.
 
 A request accepted in the first io cycle after an io reset ends, and a register
 access in the first reg cycle after a register reset ends, are served
@@ -541,44 +819,37 @@ normally.
 Requests that meet
 ------------------
 
-+------------------------------------------------+--------------------------------------+
-| case                                           | outcome                              |
-+================================================+======================================+
-| two writes to one line                         | visible in arrival order; the line   |
-|                                                | ends with the later one's bytes      |
-+------------------------------------------------+--------------------------------------+
-| write, then a read of the same line            | the read returns the written bytes   |
-+------------------------------------------------+--------------------------------------+
-| read, then a write of the same line            | the read returns the bytes from      |
-|                                                | before the write                     |
-+------------------------------------------------+--------------------------------------+
-| two reads of one line                          | both return the current data; the    |
-|                                                | second waits at the issue pointer    |
-|                                                | while the first's RdCur is in flight |
-+------------------------------------------------+--------------------------------------+
-| request to a line whose low 12 line-address    | the owner's line is written back     |
-| bits match an entry for another line (alias)   | first; the request then proceeds     |
-+------------------------------------------------+--------------------------------------+
-| snoop against a merge in flight to that line   | the snoop's SnpData holds the merge  |
-+------------------------------------------------+--------------------------------------+
-| snoop against a granted, uncommitted write     | RspIGiveUp; the write asks again and |
-|                                                | becomes visible after the snoop      |
-+------------------------------------------------+--------------------------------------+
-| snoop after the WbData of the line has left    | RspI; the home waits for the WbData  |
-+------------------------------------------------+--------------------------------------+
-| snoop with the id of an earlier grant, while a | RspI; the home has already ended     |
-| newer request or grant for the line is held    | that recall by the earlier WbData    |
-+------------------------------------------------+--------------------------------------+
-| read of an owned line                          | served from the owned copy, with its |
-|                                                | poison                               |
-+------------------------------------------------+--------------------------------------+
-| full-line write to an owned line               | WbData with the owned line's write   |
-|                                                | id; the line is no longer owned      |
-+------------------------------------------------+--------------------------------------+
-| mode change                                    | only under quiesce, as above         |
-+------------------------------------------------+--------------------------------------+
-| each reset alone                               | as in Resets                         |
-+------------------------------------------------+--------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two writes to one line
+     - visible in arrival order; the line ends with the later one's bytes
+   * - write, then a read of the same line
+     - the read returns the written bytes
+   * - read, then a write of the same line
+     - the read returns the bytes from before the write
+   * - two reads of one line
+     - both return the current data; the second waits at the issue pointer while the first's RdCur is in flight
+   * - request to a line whose low 12 line-address bits match an entry for another line (alias)
+     - the owner's line is written back first; the request then proceeds
+   * - snoop against a merge in flight to that line
+     - the snoop's SnpData holds the merge
+   * - snoop against a granted, uncommitted write
+     - RspIGiveUp; the write asks again and becomes visible after the snoop
+   * - snoop after the WbData of the line has left
+     - RspI; the home waits for the WbData
+   * - snoop with the id of an earlier grant, while a newer request or grant for the line is held
+     - RspI; the home has already ended that recall by the earlier WbData
+   * - read of an owned line
+     - served from the owned copy, with its poison
+   * - full-line write to an owned line
+     - WbData with the owned line's write id; the line is no longer owned
+   * - mode change
+     - only under quiesce, as above
+   * - each reset alone
+     - as in Resets
 
 Throughput
 ----------

@@ -38,34 +38,45 @@ filled head of the buffer crosses to io. ``io_tx`` reads it and drives
 ``io_out``. The parts of a completion therefore leave in address order, and
 completions in request order.
 
-+--------------+--------+--------------------------------------------------------+
-| unit         | domain | job                                                    |
-+==============+========+========================================================+
-| ``io_rx``    | io     | registers ``io_in`` and writes the inbound buffer      |
-+--------------+--------+--------------------------------------------------------+
-| ``xbuf_in``  | both   | inbound crossing buffer, 128 slots, issue and commit   |
-|              |        | pointers                                               |
-+--------------+--------+--------------------------------------------------------+
-| ``xbuf_out`` | both   | outbound crossing buffer, 128 slots reserved in order  |
-|              |        | and filled in any order                                |
-+--------------+--------+--------------------------------------------------------+
-| ``req_dec``  | mesh   | checks headers, classifies writes, splits reads        |
-+--------------+--------+--------------------------------------------------------+
-| ``tracker``  | mesh   | outstanding lines, partial-tag match, upper tag macro  |
-+--------------+--------+--------------------------------------------------------+
-| ``merge``    | mesh   | line store, byte-enable and poison merge               |
-+--------------+--------+--------------------------------------------------------+
-| ``snoop``    | mesh   | six-stage snoop lookup and response pipeline           |
-+--------------+--------+--------------------------------------------------------+
-| ``fab_tx``,  | mesh   | the six fabric channels and their credit counts        |
-| ``fab_rx``   |        |                                                        |
-+--------------+--------+--------------------------------------------------------+
-| ``cpl_gen``  | mesh   | valid chunks of each outbound slot, completion poison  |
-+--------------+--------+--------------------------------------------------------+
-| ``io_tx``    | io     | reads the outbound buffer and drives ``io_out``        |
-+--------------+--------+--------------------------------------------------------+
-| ``regs``     | reg    | mode, quiesce, counters, error log, status             |
-+--------------+--------+--------------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - domain
+     - job
+   * - ``io_rx``
+     - io
+     - registers ``io_in`` and writes the inbound buffer
+   * - ``xbuf_in``
+     - both
+     - inbound crossing buffer, 128 slots, issue and commit pointers
+   * - ``xbuf_out``
+     - both
+     - outbound crossing buffer, 128 slots reserved in order and filled in any order
+   * - ``req_dec``
+     - mesh
+     - checks headers, classifies writes, splits reads
+   * - ``tracker``
+     - mesh
+     - outstanding lines, partial-tag match, upper tag macro
+   * - ``merge``
+     - mesh
+     - line store, byte-enable and poison merge
+   * - ``snoop``
+     - mesh
+     - six-stage snoop lookup and response pipeline
+   * - ``fab_tx``, ``fab_rx``
+     - mesh
+     - the six fabric channels and their credit counts
+   * - ``cpl_gen``
+     - mesh
+     - valid chunks of each outbound slot, completion poison
+   * - ``io_tx``
+     - io
+     - reads the outbound buffer and drives ``io_out``
+   * - ``regs``
+     - reg
+     - mode, quiesce, counters, error log, status
 
 Wrappers hide every clock switch, clock gate, synchronizer, reset synchronizer
 and RAM: ``clock_mux``, ``clock_gate``, ``sync_bit``, ``reset_sync``,
@@ -137,21 +148,44 @@ combined rate is specified separately, at 900 lines per 1000 cycles in total.
 Clocks and modes
 ----------------
 
-+---------------+-----------+----------+--------+-------------+
-| port          | frequency | period   | domain | mode        |
-+===============+===========+==========+========+=============+
-| clk_mesh      | 850 MHz   | 1176 ps  | mesh   | FULL        |
-+---------------+-----------+----------+--------+-------------+
-| clk_mesh_half | 425 MHz   | 2352 ps  | mesh   | HALF        |
-+---------------+-----------+----------+--------+-------------+
-| clk_io_g5     | 1000 MHz  | 1000 ps  | io     | FULL        |
-+---------------+-----------+----------+--------+-------------+
-| clk_io_g4     | 500 MHz   | 2000 ps  | io     | HALF        |
-+---------------+-----------+----------+--------+-------------+
-| clk_reg       | 100 MHz   | 10000 ps | reg    | FULL, HALF  |
-+---------------+-----------+----------+--------+-------------+
-| tclk          | 100 MHz   | 10000 ps | all    | SHIFT       |
-+---------------+-----------+----------+--------+-------------+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - period
+     - domain
+     - mode
+   * - clk_mesh
+     - 850 MHz
+     - 1176 ps
+     - mesh
+     - FULL
+   * - clk_mesh_half
+     - 425 MHz
+     - 2352 ps
+     - mesh
+     - HALF
+   * - clk_io_g5
+     - 1000 MHz
+     - 1000 ps
+     - io
+     - FULL
+   * - clk_io_g4
+     - 500 MHz
+     - 2000 ps
+     - io
+     - HALF
+   * - clk_reg
+     - 100 MHz
+     - 10000 ps
+     - reg
+     - FULL, HALF
+   * - tclk
+     - 100 MHz
+     - 10000 ps
+     - all
+     - SHIFT
 
 The mesh clocks come from the mesh PLL and the io clocks from the controller
 PLL. The two pairs are asynchronous to each other, and ``clk_reg`` is
@@ -187,19 +221,21 @@ Insertion delay and skew
 The neighbouring blocks expect an insertion delay of 350 ps or less from each
 clock port, switch included, in every domain and mode. The budget is
 
-+--------------------------+-------+
-| part                     | ps    |
-+==========================+=======+
-| port wire to the switch  | 20    |
-+--------------------------+-------+
-| switch (NAND2 and NAND3) | 75    |
-+--------------------------+-------+
-| tree to the sinks        | 200   |
-+--------------------------+-------+
-| margin                   | 55    |
-+--------------------------+-------+
-| total                    | 350   |
-+--------------------------+-------+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - port wire to the switch
+     - 20
+   * - switch (NAND2 and NAND3)
+     - 75
+   * - tree to the sinks
+     - 200
+   * - margin
+     - 55
+   * - total
+     - 350
 
 An RVT switch of three gates (153 ps) and an RVT tree (about 366 ps) would
 give about 540 ps, so the clock cells are LVT and strong, and the tree is
@@ -236,19 +272,29 @@ tag.
 Memories
 --------
 
-+--------------------------+----------------------+-------+-----------------+
-| instances                | macro                | count | clocks          |
-+==========================+======================+=======+=================+
-| inbound data, header, BE | fakeregfile_128x64   | 8+2+1 | write io,       |
-|                          |                      |       | read mesh       |
-+--------------------------+----------------------+-------+-----------------+
-| outbound data, header    | fakeregfile_128x64   | 8+2   | write mesh,     |
-|                          |                      |       | read io         |
-+--------------------------+----------------------+-------+-----------------+
-| tracker upper tag        | fakeram7_64x28       | 1     | mesh            |
-+--------------------------+----------------------+-------+-----------------+
-| line store               | fakeram7_64x256      | 2     | mesh            |
-+--------------------------+----------------------+-------+-----------------+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - count
+     - clocks
+   * - inbound data, header, BE
+     - fakeregfile_128x64
+     - 8+2+1
+     - write io, read mesh
+   * - outbound data, header
+     - fakeregfile_128x64
+     - 8+2
+     - write mesh, read io
+   * - tracker upper tag
+     - fakeram7_64x28
+     - 1
+     - mesh
+   * - line store
+     - fakeram7_64x256
+     - 2
+     - mesh
 
 The kit ships no usable simulation model for these macros, so the project
 has its own behavioural models with the LEF's pin names. Read data appears
@@ -287,21 +333,24 @@ utilization of 56% the core is about 28,800 um2, which at 1.25:1 gives about
 190 x 152 um. The outline is fixed from the measured area at RTL freeze. The
 floorplan follows the data flow from south to north.
 
-+---------------+-----------+--------------------------------------------------+
-| band          | height    | contents                                         |
-+===============+===========+==================================================+
-| io            | about 18  | ``io_rx`` and ``io_tx`` registers under the south|
-|               | um        | pins                                             |
-+---------------+-----------+--------------------------------------------------+
-| outbound row  | 33.6 um   | 10 macros, read by io from the south band        |
-+---------------+-----------+--------------------------------------------------+
-| inbound row   | 33.6 um   | 11 macros, read by mesh from the north band      |
-+---------------+-----------+--------------------------------------------------+
-| mesh          | about 57  | line store macros flush with the west and east   |
-|               | um        | core edges, pins facing the middle; tracker, tag |
-|               |           | macro, snoop, merge and fabric channels between  |
-|               |           | them, under the north pins                       |
-+---------------+-----------+--------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+     - contents
+   * - io
+     - about 18 um
+     - ``io_rx`` and ``io_tx`` registers under the south pins
+   * - outbound row
+     - 33.6 um
+     - 10 macros, read by io from the south band
+   * - inbound row
+     - 33.6 um
+     - 11 macros, read by mesh from the north band
+   * - mesh
+     - about 57 um
+     - line store macros flush with the west and east core edges, pins facing the middle; tracker, tag macro, snoop, merge and fabric channels between them, under the north pins
 
 Every signal pin of the 128x64 macro is on its left edge, so neither port
 faces north or south. In each row the macros stand in mirrored pairs (FN,
