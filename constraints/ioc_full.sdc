@@ -36,10 +36,4 @@ set_case_analysis 0 [get_pins u_reg_ckmux.u_gate_t/B]
 
 source constraints/ports.sdc
 
-# Scan data in FULL
-# scan_en is low in FULL, so scan_in feeds no flop that captures it.
-set_false_path -from [get_ports scan_in*]
-# scan_out shows only chain ends that nothing outside samples in FULL.
-set_false_path -to [get_ports scan_out*]
-
 source constraints/crossings.sdc

@@ -36,12 +36,24 @@ set_output_delay {*}$outside -max $reg_delay $reg_outputs
 set_output_delay {*}$outside -min 0 $reg_outputs
 
 # Scan data
-set outside [at_mean_arrival tclk]
-set delay [expr {0.5 * [get_property [get_clocks tclk] period]}]
-set_input_delay {*}$outside -max $delay [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $delay [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Chain k keeps to the domain at index k, as the layout settings stitch it, and its ports take that
+# domain's clock of the mode. The floorplan check holds this list to the settings.
+set chain_domains {io io reg mesh mesh mesh mesh mesh mesh mesh mesh mesh mesh mesh mesh mesh}
+set scan_references [dict create]
+set chain 0
+foreach domain $chain_domains {
+    set clock [set ${domain}_clock]
+    if {![dict exists $scan_references $clock]} {
+        dict set scan_references $clock [at_mean_arrival $clock]
+    }
+    set outside [dict get $scan_references $clock]
+    set delay [expr {0.5 * [get_property [get_clocks $clock] period]}]
+    set_input_delay {*}$outside -max $delay [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max $delay [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+    incr chain
+}
 
 # Resets
 set reset_bound [expr {min([get_property [get_clocks $mesh_clock] period], [get_property [get_clocks $io_clock] period])}]

@@ -161,20 +161,23 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set reg_ports [lsort -dictionary [lmap port [$block getBTerms] {
     expr {[string match reg_* [$port getName]] ? [$port getName] : [continue]}
 }]]
-# Chains are numbered from south to north, so the first three, the io domain's
-# among them, have their pins in the io band.
-set io_window {}
-set west_window {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    if {$chain < 3} {
-        lappend io_window "scan_in\[$chain\]" "scan_out\[$chain\]"
-    } else {
-        lappend west_window "scan_in\[$chain\]" "scan_out\[$chain\]"
-    }
+
+# Sort the scan pins by the domain of their chain
+set scan_pins [dict create io {} reg {} mesh {}]
+set chain 0
+foreach domain $scan_chain_domains {
+    dict lappend scan_pins $domain "scan_in\[$chain\]" "scan_out\[$chain\]"
+    incr chain
 }
-set io_window [concat [lrange $io_window 0 1] clk_io_g5 clk_io_g4 rst_io_n [lrange $io_window 2 end]]
-set west_window [concat [lrange $west_window 0 9] rst_reg_n scan_mode scan_en clk_reg tclk $reg_ports \
-                     clk_mesh clk_mesh_half rst_mesh_n [lrange $west_window 10 end]]
+set io_scan [dict get $scan_pins io]
+set mesh_scan [dict get $scan_pins mesh]
+set mesh_split [expr {2 * ([llength $mesh_scan] / 4)}]
+
+# Order the west edge from south to north, half the mesh chains under the register group
+set io_window [concat [lrange $io_scan 0 1] clk_io_g5 clk_io_g4 rst_io_n [lrange $io_scan 2 end]]
+set west_window [concat [lrange $mesh_scan 0 [expr {$mesh_split - 1}]] rst_reg_n scan_mode scan_en clk_reg tclk \
+                     [dict get $scan_pins reg] $reg_ports clk_mesh clk_mesh_half rst_mesh_n \
+                     [lrange $mesh_scan $mesh_split end]]
 spread_pins $io_window left [expr {$core_bottom + $corner_keepout}] [expr {$io_window_top - $macro_halo}] $pin_layers_west
 spread_pins $west_window left [expr {$west_window_bottom + $macro_halo}] [expr {$west_window_top - $macro_halo}] $pin_layers_west
 

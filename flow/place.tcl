@@ -19,6 +19,9 @@ source $platform_dir/setRC.tcl
 # not at the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
+# Repair may not move flops, clock gates or the clock mux cells off LVT, which the tree is built from
+set_dont_use $sequential_other_vt
+set_dont_touch [get_cells $clock_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place for timing and routing
@@ -94,7 +97,37 @@ dict for {mode sdc} $mode_sdc {
         -scenes ss_$mode > $result_dir/3_place_setup_$mode.rpt
 }
 
+# Count cells by threshold flavour, macros and taps aside
+set flavours [dict create LVT 0 RVT 0 SLVT 0]
+set clock_path_off_lvt {}
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> suffix] || [$master getName] eq $tap_master} continue
+    set flavour [dict get {L LVT R RVT SL SLVT} $suffix]
+    dict incr flavours $flavour
+    incr cells
+    set clock_cell [expr {[$master isSequential] || [$master findMTerm GCLK] ne "NULL"
+                          || [string match $clock_cells [$inst getName]]}]
+    if {$clock_cell && $flavour ne "LVT"} {
+        lappend clock_path_off_lvt [$inst getName]
+    }
+}
+set vt_report [open $result_dir/3_place_vt.rpt w]
+puts $vt_report "Cells by threshold voltage after placement and repair, macros and taps aside"
+dict for {flavour count} $flavours {
+    puts $vt_report [format "%-5s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+puts $vt_report [format "all   %6d" $cells]
+puts $vt_report "Flops, clock gates and clock mux cells off LVT: [llength $clock_path_off_lvt] [lrange $clock_path_off_lvt 0 9]"
+close $vt_report
+set slvt_share [expr {double([dict get $flavours SLVT]) / $cells}]
+puts [format "place: of %d cells %.1f%% LVT, %.1f%% SLVT (%.0f%% at most), %d flops and clock cells off LVT" \
+          $cells [expr {100.0 * [dict get $flavours LVT] / $cells}] [expr {100 * $slvt_share}] \
+          [expr {100 * $slvt_share_max}] [llength $clock_path_off_lvt]]
+
 # Check the constraints of each mode on the stitched design
+set unconstrained 0
 dict for {mode sdc} $mode_sdc {
     set_mode $mode
     check_setup -verbose > $result_dir/3_place_check_setup_$mode.rpt
@@ -103,6 +136,7 @@ dict for {mode sdc} $mode_sdc {
     close $file
     set count [expr {[regexp {(\d+) unconstrained endpoint} $report -> count] ? $count : 0}]
     puts "place: $mode has $count unconstrained endpoints"
+    incr unconstrained $count
 }
 
 # Check that every supply pin is connected and every macro is legal
@@ -147,4 +181,10 @@ global_route -allow_congestion -verbose -congestion_report_file $result_dir/3_pl
 
 if {$floating || [llength $illegal]} {
     error "placement has unconnected supply pins or illegal macros: $illegal"
+}
+if {$unconstrained} {
+    error "placement leaves $unconstrained endpoints unconstrained, see $result_dir/3_place_check_setup_*.rpt"
+}
+if {$slvt_share > $slvt_share_max || [llength $clock_path_off_lvt]} {
+    error "placement breaks the threshold plan, see $result_dir/3_place_vt.rpt"
 }

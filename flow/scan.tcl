@@ -214,31 +214,7 @@ proc scan_order_band {flops} {
     return [concat $falling $rising]
 }
 
-# Share the chains out by flop count, at least one for each domain
-proc scan_chain_shares {counts chains} {
-    set total 0
-    dict for {domain count} $counts {
-        incr total $count
-    }
-    set shares [dict create]
-    set remainders {}
-    set given 0
-    dict for {domain count} $counts {
-        set exact [expr {double($chains) * $count / $total}]
-        set share [expr {max(1, int($exact))}]
-        dict set shares $domain $share
-        incr given $share
-        lappend remainders [list $domain [expr {$exact - int($exact)}]]
-    }
-    foreach entry [lsort -real -decreasing -index 1 $remainders] {
-        if {$given >= $chains} break
-        dict incr shares [lindex $entry 0]
-        incr given
-    }
-    return $shares
-}
-
-# Stitch the scan flops into chains by place, each within one clock domain
+# Stitch the scan flops into chains by place, each within the domain that the settings give it
 proc scan_stitch {chain_file} {
     set block [ord::get_db_block]
     set domain_of [scan_domains]
@@ -252,31 +228,36 @@ proc scan_stitch {chain_file} {
         lassign [scan_location $inst] x y
         dict lappend flops [dict get $domain_of $name] [list $inst $x $y]
     }
-    set counts [dict map {domain members} $flops { llength $members }]
-    set shares [scan_chain_shares $counts $::scan_chain_count]
+    foreach domain [lsort -unique $::scan_chain_domains] {
+        if {![dict exists $flops $domain]} {
+            error "the settings give chains to the $domain domain, which has no scan flops"
+        }
+    }
 
+    # Cut each domain into bands from south to north, one for each of its chains in index order
     set chains {}
     dict for {domain members} $flops {
-        set share [dict get $shares $domain]
+        set indices [lsearch -all -exact $::scan_chain_domains $domain]
+        if {![llength $indices]} {
+            error "the settings give no chain to the $domain domain"
+        }
+        set share [llength $indices]
         set by_y [lsort -integer -index 2 $members]
         set size [llength $by_y]
         for {set band 0} {$band < $share} {incr band} {
             set first [expr {$band * $size / $share}]
             set last [expr {($band + 1) * $size / $share - 1}]
-            set ordered [scan_order_band [lrange $by_y $first $last]]
-            set centre [lindex $by_y [expr {($first + $last) / 2}] 2]
-            lappend chains [list $centre $domain $ordered]
+            lappend chains [list [lindex $indices $band] $domain [scan_order_band [lrange $by_y $first $last]]]
         }
     }
 
-    # Number the chains from south to north, as their pins stand on the west edge
+    # Connect the chains and list them
     set scan_en [scan_port_net scan_en]
     set list_file [open $chain_file w]
     puts $list_file "# chain index, domain, length, ports; then the flops from scan_in to scan_out"
     puts $list_file "# every SDFH and SDFL stage passes the complement of its SI to QN"
-    set index 0
     foreach chain [lsort -integer -index 0 $chains] {
-        lassign $chain centre domain ordered
+        lassign $chain index domain ordered
         set previous [scan_port_net "scan_in\[$index\]"]
         foreach flop $ordered {
             set inst [lindex $flop 0]
@@ -311,7 +292,6 @@ proc scan_stitch {chain_file} {
             puts $list_file [[lindex $flop 0] getName]
         }
         puts "scan: chain $index in $domain holds [llength $ordered] flops"
-        incr index
     }
     close $list_file
 }

@@ -85,12 +85,17 @@ set supply_voltage 0.70
 set macro_power [dict create fakeregfile_128x64 0.005 fakeram7_64x256 0.007 fakeram7_64x28 0.002]
 
 # Scan
-set scan_chain_count 16
+# Chain k keeps to the domain at index k. Two io chains have their pins in the io
+# band, the register chain beside the register pins and the thirteen mesh chains
+# above them. The port constraints repeat this list, because they must stand alone
+# at the die top, and the floorplan check holds the two equal.
+set scan_chain_domains {io io reg mesh mesh mesh mesh mesh mesh mesh mesh mesh mesh mesh mesh mesh}
+set scan_chain_count [llength $scan_chain_domains]
 set scan_twins {
     DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
     DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
 }
-set scan_off_chain {^u_(mesh|io|reg)_ckmux\. ^u_(mesh|io|reg)_rst\.}
+set scan_off_chain {^u_(mesh|io|reg)_ckmux\. ^u_[a-z]+_rst\. ^u_regs\.u_por_sync\.}
 set clock_roots {mesh u_mesh_ckmux.u_gate_out io u_io_ckmux.u_gate_out reg u_reg_ckmux.u_gate_out}
 set scan_enable_leaf_size 32
 set scan_enable_trunk_size 12
@@ -104,3 +109,10 @@ set clock_layers M4-M7
 set top_signal_layer M7
 set place_density 0.62
 set setup_margin 0
+# Flop and clock gate masters that repair must not choose
+set sequential_other_vt {
+    SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+    ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+}
+set clock_cells {u_*_ckmux.u_gate_*}
+set slvt_share_max 0.35

@@ -331,6 +331,8 @@ dict for {index chain} $chains {
     set domains [lsort -unique $domains]
     if {[llength $domains] != 1 || $domains eq "none"} {
         lappend scan_faults "chain $index crosses domains $domains"
+    } elseif {$domains ne [lindex $scan_chain_domains $index]} {
+        lappend scan_faults "chain $index is in $domains, not in [lindex $scan_chain_domains $index] as the settings give"
     }
     dict incr counts [lindex $domains 0] [llength $flops]
     set reached [reaches [[$block findBTerm [dict get $chain out]] getNet] $previous]
@@ -349,6 +351,16 @@ if {$unlisted} {
 }
 if {[dict size $chains] != $scan_chain_count} {
     lappend scan_faults "[dict size $chains] chains, not $scan_chain_count"
+}
+
+# Read the port constraints' own list of chain domains, which must equal the settings
+set sdc_file [open constraints/ports.sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp -line {^set chain_domains \{([^\}]*)\}} $sdc_text -> sdc_domains]} {
+    lappend scan_faults "constraints/ports.sdc sets no chain_domains"
+} elseif {$sdc_domains ne $scan_chain_domains} {
+    lappend scan_faults "the port constraints give the chains domains {$sdc_domains}, the settings {$scan_chain_domains}"
 }
 verdict "scan chains" [expr {[llength $scan_faults] == 0}] \
     [expr {[llength $scan_faults] ? [join [lrange $scan_faults 0 4] "; "] \
