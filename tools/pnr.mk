@@ -52,6 +52,12 @@ $(PNR_DIR)/3_place.def: $(PNR_DIR)/place.sha256 $(PNR_DIR)/2_3_pdn.odb
 	@$(PNR_RUN) flow/place.tcl > $(PNR_DIR)/3_place.log 2>&1 || { tail -20 $(PNR_DIR)/3_place.log; exit 1; }
 	@grep -E "^scan: chain|^place:|^Design area|^Total  |GRT-9011" $(PNR_DIR)/3_place.log
 
+# Write the placed netlist, scan included, for the equivalence check
+$(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.def flow/netlist.tcl
+	@STAGE=3_place $(PNR_RUN) flow/netlist.tcl > $(PNR_DIR)/3_place_netlist.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/3_place_netlist.log; exit 1; }
+	@echo "layout: netlist in $@"
+
 picture: $(PNR_DIR)/layout.png
 
 $(PNR_DIR)/layout.png: $(PNR_DIR)/picture.sha256 $(PNR_DIR)/3_place.def

@@ -33,8 +33,9 @@ $(SYNTH_NETLIST): $(SYN_DIR)/synth.sha256
 	@grep -E "FLOW-040|PROOF-001" $(SYN_DIR)/synth.log
 	@cat $(SYN_DIR)/ioc.synth.summary.txt
 
-# Equivalence of a netlist with the RTL. EQ_SCAN=1 once scan is stitched, which holds scan_en low and
-# compares without scan_out.
+# Equivalence of a netlist with the RTL. EQ_SCAN=1 once scan is stitched: in a copy of the netlist each
+# scan flop becomes the plain flop that it equals with SE low, and scan_out a wire, and the reference has
+# no scan_out. scan_en stays free for the clock gates (tools/README.rst tells why).
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_SCAN ?= 0
 EQ_DIR := $(SYN_DIR)/eq
@@ -50,10 +51,11 @@ eqcheck: $(EQ_NETLIST)
 	    || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	@if [ "$(EQ_SCAN)" = 1 ]; then \
 	    perl -0pe 's{(module\s+ioc\s*\()([^;]*)(\)\s*;)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}e; \
-	        s{\boutput\s+(\[15:0\]\s*scan_out\s*;)}{wire $$1}' $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v; \
+	        s{\boutput\s+(\[15:0\]\s*scan_out\s*;)}{wire $$1}; \
+	        s{\bSDF([HL])x\d+(_ASAP7_75t_[A-Z]+)(\s+\S+\s*\()([^;]*)\);}{my ($$pins, $$cell) = ($$4, "DFF$$1QNx1$$2$$3"); $$pins =~ s/\s*\.S[EI]\([^)]*\)\s*,?//g; $$pins =~ s/,(\s*)$$/$$1/; "$$cell$$pins);"}ge' \
+	        $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v; \
 	else cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v; fi
 	@if [ -d $(SYN_DIR)/stages ]; then cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/stages; else mkdir $(EQ_DIR)/in/stages; fi
 	@sed 's|LIBERTY_FILES|$(subst $(space),$(comma) ,$(strip $(ASAP7_SS_LIBS)))|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	@if [ "$(EQ_SCAN)" = 1 ]; then echo "constants: {scan_en: 0}" >> $(EQ_DIR)/job.yaml; fi
 	@cd $$(readlink -f $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep "Verdict" eqcheck.out; exit $$status
