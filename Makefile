@@ -1,0 +1,45 @@
+# Flugelhorn-IOC build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+BUILD := build
+THREADS ?= 8
+
+RTL := $(sort $(wildcard rtl/*.v))
+MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
+SDC := constraints/ioc_full.sdc constraints/ioc_half.sdc constraints/ioc_shift.sdc
+
+.PHONY: all test ci bench lint model synth floorplan place picture eqcheck \
+        early check-floorplan check-floorplan-fault signoff clean
+
+all: place
+
+# Tool steps (synthesis, layout, simulation runs, equivalence)
+include tools/tools.mk
+include tools/pnr.mk
+include tb/bench.mk
+include tools/poppy.mk
+include model/murphi/model.mk
+
+# Lint the RTL with an open simulator
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module ioc \
+	  $(RTL) $(MACRO_MODELS) tb/kit_cells.v
+
+# Hold the SDCs to the specification before routing
+early: $(BUILD)/pnr/3_place.def
+	signoff run signoff/ioc.toml --early $(BUILD)/pnr/3_place.def
+
+# Run the whole sign-off
+signoff:
+	signoff run signoff/ioc.toml
+
+# Run what CI runs
+ci:
+	bash .ci/run
+
+test: ci
+
+clean:
+	rm -rf $(BUILD)/*
