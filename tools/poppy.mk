@@ -1,5 +1,4 @@
 # Testbench runs in Poppy, the four-state simulator
-# The runs, sources and pass rule are those of tb/bench.mk.
 
 POPPY ?= poppy
 BENCH_POPPY_DIR := build/tb/poppy
