@@ -628,7 +628,8 @@ The IOC uses the messages as follows.
 - An owned line is written back by WbData when a request to another line with
   the same low 12 line-address bits needs its tracker entry, when more than 16
   lines are owned (the line owned longest is written back), when it has not
-  been written for 512 mesh cycles, or during a quiesce.
+  been written for 512 mesh cycles (it leaves within 640), or during a
+  quiesce.
 
 Snoops
 ~~~~~~
@@ -651,10 +652,12 @@ the grant that it holds for the line.
    * - ownership requested, grant not yet arrived
      - held until the grant arrives, then RspIGiveUp if the grant has the snoop's write id and RspI otherwise
 
-A snoop that hits an owned line sends its SnpData at most six mesh cycles
-after the snoop was taken, whatever other traffic is waiting. A snoop that
+A snoop that hits an owned line has its SnpData valid on ``mesh_wdat`` at
+most six mesh cycles after the cycle in which the snoop was valid on
+``mesh_snp``, whatever other traffic is waiting. A snoop that
 has to wait for a grant is held in the tracker entry and never delays another
-snoop. SnpData leaves on ``mesh_wdat`` in the order of the RspFwd responses. A
+snoop. RspFwd and its SnpData carry the same write id. Because the channels are
+unordered, SnpData may leave before or after its RspFwd. A
 snoop that takes an owned line also cancels a writeback of it that has not
 started, and a partial write to it that has not started asks for ownership
 again.
@@ -739,7 +742,8 @@ Address bits 1 and 0 are ignored.
 
 MODE_STATUS is STATUS bits 2 and 1. It matches MODE when both bits equal
 MODE bit 0. The counters are 32 bits wide, count from zero after a register
-reset and wrap. They may lag the events by a few reg cycles.
+reset and wrap. They may lag the events by a few reg cycles. LINES_IN counts
+every write line made visible, a write with no byte enable included.
 
 .. list-table::
    :header-rows: 1
@@ -749,7 +753,7 @@ reset and wrap. They may lag the events by a few reg cycles.
      - set when
    * - 0
      - SWITCH_TRAFFIC
-     - a snoop, completion, data or credit arrives from the mesh stop between a MODE write and MODE_STATUS match
+     - a snoop, completion, data or credit arrives from the mesh stop between a MODE write and MODE_STATUS match, in a cycle in which the mesh clock runs (a message sent while the switch has stopped the clock is lost and may go unlogged)
    * - 1
      - MODE_IGNORED
      - MODE is written while QUIESCED is 0
@@ -806,9 +810,9 @@ FULL.
    * - reset alone
      - outcome
    * - rst_io_n
-     - Writes already accepted are completed with their own data. Reads accepted before the reset, whether waiting or in flight, get no completion, and completions queued for the controller are dropped. ``io_in_ready`` and ``io_out_valid`` stay 0 until the mesh side has marked those reads, some mesh cycles after the reset ends. ERROR.IO_RESET is set if the IOC was not quiesced.
+     - Writes already accepted are completed with their own data. Reads accepted before the reset, whether waiting or in flight, get no completion, and completions queued for the controller are dropped. ``io_in_ready`` and ``io_out_valid`` stay 0 until the mesh side has marked those reads, at most 64 io cycles after the reset ends. ERROR.IO_RESET is set if the IOC was not quiesced.
    * - rst_mesh_n
-     - The tracker, the owned lines, the credit counts and both crossing buffers are cleared. Accepted writes and reads that had not completed are lost. The mesh stop's channel ends are reset with it. ``io_in_ready`` and ``io_out_valid`` stay 0 until both the mesh domain and the buffers' io sides are out of reset. ERROR.MESH_RESET is set if the IOC was not quiesced.
+     - The tracker, the owned lines, the credit counts and both crossing buffers are cleared. Accepted writes and reads that had not completed are lost. The mesh stop's channel ends are reset with it, messages sent by either side from the cycle in which the port falls are lost, and the home takes every grant held by the IOC as given up without data. ``io_in_ready`` and ``io_out_valid`` stay 0 until both the mesh domain and the buffers' io sides are out of reset. ERROR.MESH_RESET is set if the IOC was not quiesced.
    * - rst_reg_n
      - CTRL, ERROR and the counters are cleared. MODE takes the value of MODE_STATUS, so no switch moves.
 
@@ -860,5 +864,8 @@ the IOC moves one line per mesh cycle in FULL in one direction at a time:
 1000 lines per 1000 mesh cycles of full-line writes (counted as WbData on
 ``mesh_wdat``) and 1000 lines per 1000 mesh cycles of line reads (counted as
 data on ``mesh_rdat``). With both directions at once the two share
-``mesh_req`` and the tracker. Their sum is then at least 900 lines per 1000
-mesh cycles, and each direction gets at least 400.
+``mesh_req`` and the tracker, and each change from writes to reads waits
+for the earlier writes to become visible (about 37 mesh cycles). The combined
+rate is measured with bursts of 256 full-line writes alternating with four
+4 KB reads. Their sum is then at least 900 lines per 1000 mesh cycles, and
+each direction gets at least 400. A finer mix runs slower.
