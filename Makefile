@@ -29,7 +29,7 @@ lint:
 
 # Hold the SDCs to the specification before routing
 early: $(BUILD)/pnr/3_place.def
-	signoff run signoff/ioc.toml --early $(BUILD)/pnr/3_place.def
+	signoff run signoff/ioc.toml -j $(THREADS) --early $(BUILD)/pnr/3_place.def
 
 # Run the whole sign-off
 signoff:
