@@ -810,7 +810,7 @@ FULL.
    * - reset alone
      - outcome
    * - rst_io_n
-     - Writes already accepted are completed with their own data. Reads accepted before the reset, whether waiting or in flight, get no completion, and completions queued for the controller are dropped. ``io_in_ready`` and ``io_out_valid`` stay 0 until the mesh side has marked those reads, at most 64 io cycles after the reset ends. ERROR.IO_RESET is set if the IOC was not quiesced.
+     - Writes already accepted are completed with their own data. Reads accepted before the reset, whether waiting or in flight, get no completion, and completions queued for the controller are dropped. ``io_in_ready`` and ``io_out_valid`` stay 0 until the mesh side has marked those reads and the io side has dropped the completions queued for them. With N beats queued and no read still in flight on the fabric, they reopen at most N + 64 io cycles after the reset ends. ERROR.IO_RESET is set if the IOC was not quiesced.
    * - rst_mesh_n
      - The tracker, the owned lines, the credit counts and both crossing buffers are cleared. Accepted writes and reads that had not completed are lost. The mesh stop's channel ends are reset with it, messages sent by either side from the cycle in which the port falls are lost, and the home takes every grant held by the IOC as given up without data. ``io_in_ready`` and ``io_out_valid`` stay 0 until both the mesh domain and the buffers' io sides are out of reset. ERROR.MESH_RESET is set if the IOC was not quiesced.
    * - rst_reg_n

@@ -642,6 +642,31 @@ module ioc_tb;
       end
     wait_settled(3000, "merge");
 
+    // A read of slow lines holds the tracker entries below 15, 31 and 47 in turn, so that the
+    // merges and snoops run in the last entry of each group of 16.
+    for (int group = 1; group < 4; group++) begin
+      line_t page = 40'h0032_0000 + 40'h100 * group;
+      line_t owned = page + 64;
+      int    low = 16 * group - 1;
+      note($sformatf("merge: snoops against merges in tracker entry %0d", low));
+      for (int i = 0; i < low; i++) fabric.latency_line[page + i] = 2000;
+      controller.read({page, 6'd0}, 64 * low);
+      for (int offset = 0; offset < 16; offset++) begin
+        int id;
+        if (!fabric.owns(owned)) write_partial(owned, chance(20));
+        wait_taken(2000, "merge: high entry");
+        for (int n = 0; !fabric.owns(owned) && n < 2000; n++) wait_mesh(1);
+        wait_mesh(16);
+        write_partial(owned, chance(30));
+        wait_taken(2000, "merge: high entry");
+        wait_mesh(offset);
+        id = fabric.cpu_read(owned);
+        fabric.cpu_wait(id, 2000, data, poison);
+      end
+      note($sformatf("merge: entry %0d done, %0d RspFwd", low, fabric.rspfwd_count));
+      wait_settled(4000, "merge: high entry");
+    end
+
     // grants held in the mesh, so that snoops overtake them
     note("merge: snoops ahead of their grants");
     fabric.answer_delay_min = 0;
@@ -666,6 +691,46 @@ module ioc_tb;
     wait_settled(3000, "merge: fresh lines");
     note($sformatf("merge: %0d snoops reached the IOC ahead of their grants", fabric.snoops_ahead));
     if (fabric.snoops_ahead < 10) error("merge: too few snoops ahead of their grants");
+
+    // The first write's RdOwn takes 240 mesh cycles, so the second write holds its grant without
+    // being visible when the snoop comes. A read of slow lines holds the lower tracker entries, so
+    // that the writes take higher entries in each round.
+    note("merge: snoops against grants held behind an earlier write");
+    fabric.answer_delay_max = 0;
+    for (int round = 0; round < 9; round++) begin
+      line_t  page = 40'h0038_0000 + 40'h100 * round;
+      line_t  slow = page + 64;
+      line_t  fast = page + 65;
+      int     low = 6 * round;
+      state_t previous;
+      int     giveups, id;
+
+      for (int i = 0; i < low; i++) fabric.latency_line[page + i] = 400;
+      if (low > 0) controller.read({page, 6'd0}, 64 * low);
+
+      // reuse one request tag, each time as soon as its grant has come
+      for (int i = 0; i < 4; i++) begin
+        write_full(page + 80 + i, chance(30));
+        wait_taken(2000, "merge: writes behind a read");
+        for (int n = 0; pending_count() != 0 && n < 2000; n++) wait_mesh(1);
+      end
+
+      fabric.latency_line[slow] = 240;
+      previous = current(fast);
+      giveups = fabric.giveup_count;
+      write_partial(slow, chance(30));
+      if (round % 2 == 0) write_full(fast, chance(30));
+      else write_partial(fast, chance(30));
+      wait_taken(2000, "merge: held grant");
+      wait_mesh(80);
+      id = fabric.cpu_read(fast);
+      fabric.cpu_wait(id, 2000, data, poison);
+      if (data != previous.data || poison != previous.poison)
+        error($sformatf("merge: line %h visible before the earlier write to line %h", fast, slow));
+      if (fabric.giveup_count != giveups + 1)
+        error($sformatf("merge: %0d RspIGiveUp for a snoop of a granted write that waits", fabric.giveup_count - giveups));
+      wait_settled(3000, "merge: held grant");
+    end
     note($sformatf("merge: %0d RspFwd %0d RspIGiveUp", fabric.rspfwd_count, fabric.giveup_count));
   endtask
 
@@ -773,6 +838,45 @@ module ioc_tb;
         unquiesce();
       end
     end
+
+    // The 17th owned line makes the IOC write back the line owned longest. The CPU read of that
+    // line lands zero to three mesh cycles after the 17th line's data, so that its snoop comes
+    // before the writeback starts, while it runs and after the WbData has left. A read of slow
+    // lines holds the lower tracker entries, so that the owned lines sit in other entries.
+    note("alias: snoops against a writeback over the cap");
+    fabric.cpu_latency = 0;
+    for (int round = 0; round < 12; round++) begin
+      line_t   page = other + 40'h3000 + 40'h100 * round;
+      line_t   owned = page + 64;
+      int      low = 9 + 16 * (round / 4);
+      int      offset = round % 4;
+      state_t  want;
+      data_t   data;
+      poison_t poison;
+      int      fills, id;
+      reg_write(CTRL, 1);
+      wait_quiesced("alias: write back the owned lines");
+      unquiesce();
+
+      for (int i = 0; i < low; i++) fabric.latency_line[page + i] = 400;
+      controller.read({page, 6'd0}, 64 * low);
+      for (int i = 0; i < 16; i++) write_partial(owned + i, chance(25));
+      wait_taken(2000, "alias: 16 owned lines");
+      for (int n = 0; !fabric.owns(owned + 15) && n < 2000; n++) wait_mesh(1);
+      wait_mesh(16);
+
+      fills = fabric.rdat_sent;
+      write_partial(owned + 16);
+      for (int n = 0; fabric.rdat_sent == fills && n < 2000; n++) wait_mesh(1);
+      wait_mesh(offset);
+      want = current(owned);
+      id = fabric.cpu_read(owned);
+      fabric.cpu_wait(id, 2000, data, poison);
+      if (data != want.data || poison != want.poison)
+        error($sformatf("alias: CPU read of line %h during its writeback returned old data", owned));
+      wait_done(3000, "alias: writeback against a snoop");
+    end
+    fabric.cpu_latency = 4;
 
     note("alias: idle writeback");
     wait_mesh(512 + 100);
@@ -1016,6 +1120,35 @@ module ioc_tb;
       controller.pause = 0;
       wait_done(4000, "io reset");
       expect_errors(IO_RESET, "io reset in mid-traffic");
+    end
+
+    // The controller holds io_out_ready low, so the completions of a read wait in the outbound
+    // buffer when the reset comes. The IOC drops the queued beats one an io cycle before it takes
+    // requests again, so a queue much longer than 40 beats would overrun the 64 io cycles.
+    for (int round = 0; round < 4; round++) begin
+      line_t page = 40'h00a8_0000 + 40'h100 * round;
+      int    closed_cycles, fills;
+      int    lines = 16 + 8 * round;
+      note($sformatf("io reset: %0d completion beats queued", lines));
+      controller.ready_pct = 0;
+      fills = fabric.rdat_sent;
+      controller.read({page, 6'd0}, 64 * lines);
+      wait_taken(4000, "io reset: queued reads");
+      for (int n = 0; fabric.rdat_sent - fills < lines && n < 2000; n++) wait_mesh(1);
+      wait_mesh(20);
+
+      rst_io_n = 0;
+      drop_completions();
+      wait_io(20);
+      rst_io_n = 1;
+      for (closed_cycles = 0; io_in_ready !== 1'b1 && closed_cycles <= 64; closed_cycles++) wait_io(1);
+      if (closed_cycles > 64) error("io reset: io_in_ready still 0 64 io cycles after the reset ended");
+      controller.ready_pct = 100;
+      controller.read({page + 8, 6'd0}, 256);
+      write_partial(page + 9);
+      controller.read({page + 9, 6'd0}, 64);
+      wait_done(4000, "io reset: after queued reads");
+      expect_errors(IO_RESET, "io reset with completions queued");
     end
 
     note("io reset: while quiesced");
