@@ -20,6 +20,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tb/bench.mk
 include tools/poppy.mk
+include tools/route.mk
 include model/murphi/model.mk
 
 # Lint the RTL with an open simulator
