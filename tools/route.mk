@@ -3,10 +3,10 @@
 ROUTE_DIR := build/route
 ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
-ROUTE_RUN = ROUTE_DIR=$(ROUTE_DIR) $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
+ROUTE_RUN = ROUTE_DIR=$(ROUTE_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
 ROUTE_SDC := $(wildcard constraints/*.sdc)
 CTS_INPUTS := $(ROUTE_DIR)/3_place.odb flow/settings.tcl flow/settings_route.tcl flow/clock_nets.tcl \
-    flow/timing.tcl flow/cts.tcl $(ROUTE_SDC)
+    flow/timing.tcl flow/hooks.tcl tools/layout_hooks.tcl flow/cts.tcl $(ROUTE_SDC)
 ROUTE_INPUTS := $(ROUTE_DIR)/4_cts.odb flow/settings.tcl flow/settings_route.tcl flow/timing.tcl \
     flow/route.tcl $(ROUTE_SDC)
 FINISH_INPUTS := $(ROUTE_DIR)/5_route.odb flow/settings.tcl flow/settings_route.tcl flow/timing.tcl \

@@ -1,0 +1,17 @@
+# Layout hooks for laypnr
+
+# Bound the skew, hold no tree back for another's hold, and drive the sink
+# clusters with the leaf buffer
+set tree_options [list -max_skew $clock_max_skew -no_tree_balance -sink_clustering_buffer $clock_leaf_buffer]
+
+# Leave these nets out of the tree
+proc skip_tree_nets {nets} {
+    set_cts_config -skip_nets $nets
+}
+
+# Hold nets to a range of routing layers
+proc hold_net_layers {nets layers} {
+    foreach net $nets {
+        set_net_routing -layers $layers [get_nets $net]
+    }
+}
