@@ -10,7 +10,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 SDC := constraints/ioc_full.sdc constraints/ioc_half.sdc constraints/ioc_shift.sdc
 
-.PHONY: all test ci bench lint model synth floorplan place picture eqcheck \
+.PHONY: all test ci bench lint model synth floorplan place picture equiv \
         early check-floorplan check-floorplan-fault signoff clean
 
 all: place
@@ -19,7 +19,7 @@ all: place
 include tools/tools.mk
 include tools/pnr.mk
 include tb/bench.mk
-include tools/poppy.mk
+include tools/fourstate.mk
 include tools/route.mk
 include model/murphi/model.mk
 

@@ -15,7 +15,7 @@ ASAP7_SS_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_
     SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
 ASAP7_SS_LIBS += $(addprefix $(ASAP7_LIB)/,fakeregfile_128x64.lib fakeram7_64x256.lib fakeram7_64x28.lib)
 
-.PHONY: synth eqcheck tools-inputs
+.PHONY: synth equiv tools-inputs
 
 # Stamp the content of every synthesis input, so that a touched but unchanged file redoes nothing
 $(SYN_DIR)/synth.sha256: tools-inputs
@@ -43,7 +43,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-eqcheck: $(EQ_NETLIST)
+equiv: $(EQ_NETLIST)
 	@echo "eqcheck: $(EQ_NETLIST) against the RTL"
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	@$(GATESYN) ref --top ioc $(addprefix --lib ,$(ASAP7_SS_LIBS)) --findings $(EQ_DIR)/in/ref.findings \

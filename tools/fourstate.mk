@@ -3,9 +3,9 @@
 POPPY ?= poppy
 BENCH_POPPY_DIR := build/tb/poppy
 
-.PHONY: bench-poppy
+.PHONY: bench-fourstate
 
-bench-poppy:
+bench-fourstate:
 	@mkdir -p $(BENCH_POPPY_DIR)
 	@printf '%s\n' $(BENCH_FILES) $(BENCH_DUT) > $(BENCH_POPPY_DIR)/files.f
 	@passed=0; failed=0; \

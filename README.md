@@ -57,10 +57,10 @@ Make `build/` a link to a folder outside the checkout first, for example
 |---|---|
 | `make ci` | runs `.ci/run`: the sign-off's lock, design, bench, coverage and mutant checks, the testbench, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off and the floorplan checks |
 | `make bench` | the twelve testbench runs in Verilator |
-| `make bench-poppy` | the same runs in the four-state simulator |
+| `make bench-fourstate` | the same runs in the four-state simulator |
 | `make model` | the protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when its inputs' content changes |
-| `make eqcheck` | equivalence of a netlist with the RTL |
+| `make equiv` | equivalence of a netlist with the RTL |
 | `make early` | the early sign-off on the placed layout |
 | `make signoff` | the whole sign-off |
 
