@@ -14,8 +14,10 @@ The picture shows the placed design of commit 88b8bda: the outbound and
 inbound crossing buffers in two rows of mirrored macro pairs, the line store
 macros in the north corners and the tag macro between them.
 
-**The design is not signed off.** It has been taken through placement, and
-the first clock tree and routing runs are in progress. The table gives each
+**The design is not signed off.** It has been placed, clock-tree built and
+routed with no router marker, and the sign-off's timing and electrical checks
+have run on the routed layout. The whole sign-off (DRC, LVS, power, IR drop
+and the rest) has not run yet, and the RTL is not frozen. The table gives each
 target against what has been measured, and the run that measured it.
 
 | target | specification | measured | run |
@@ -30,13 +32,17 @@ target against what has been measured, and the run that measured it.
 | starting utilization | 56% | 56.06% | [placement](runs/placement.rst) |
 | outline | 1.25:1 | 193.5 x 154.7 um core (1.251:1) | [placement](runs/placement.rst) |
 | SLVT share | 35% or less | 3.2% | [placement](runs/placement.rst) |
-| insertion delay, every domain and mode | 350 ps or less | not measured yet | |
-| clock skew, macro pins counted | 80 ps or less | not measured yet | |
-| hold at SS and FF | 0 ps or better | not measured yet | |
-| static IR drop | 3% (21 mV) or less | 8.1 mV from macro power alone, estimate | placement, power grid stage |
-| switching simulation, 100 round trips | passes | not run yet | |
-| line and branch coverage | 90% | 99.6% lines, 97.9% branches | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | sign-off `mutants` |
+| insertion delay, every domain and mode | 350 ps or less | 323 ps mesh, 271 ps io at SS (largest: mesh in SHIFT) | [clock tree and route](runs/clock-tree-and-route.rst) |
+| clock skew, macro pins counted | 80 ps or less | 44 ps mesh, 45 ps io at SS | [clock tree and route](runs/clock-tree-and-route.rst) |
+| setup and hold after routing, every mode, SS and FF | 0 ps or better | sign-off `slack` 63 of 63 items passed; flow: +22.9 ps setup FULL SS, +3.8 ps hold FF | [clock tree and route](runs/clock-tree-and-route.rst) |
+| slew, capacitance, fanout, port buffers | no miss | port buffers missing at 942 ports | sign-off `electrical`, [pending](signoff/pending) |
+| router markers | none | 0 | [clock tree and route](runs/clock-tree-and-route.rst) |
+| static IR drop | 3% (21 mV) or less | not run by the sign-off yet; 8.1 mV from macro power alone in the power grid stage, an estimate | |
+| switching simulation, 100 round trips | passes | passes: shortest pulses 588 ps mesh and 500 ps io, 12,896 lines written and 3,626 reads, each exactly once and in order | [project checks](runs/project-checks.rst) |
+| scan shift through all 16 chains | passes | passes, 300 of 300 bits on every chain | [project checks](runs/project-checks.rst) |
+| no unknown control output after reset, four states | passes | passes | [project checks](runs/project-checks.rst) |
+| line and branch coverage | 90% | 99.7% lines, 98.2% branches | sign-off `coverage` (CI) |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off `mutants` (CI) |
 | early sign-off on the placed layout | no failed item | SIGNOFF PARTIAL, no failed item | [placement](runs/placement.rst) |
 | equivalence of the placed netlist | proved | proved | CI |
 
@@ -62,6 +68,8 @@ Make `build/` a link to a folder outside the checkout first, for example
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when its inputs' content changes |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make early` | the early sign-off on the placed layout |
+| `make cts`, `make route`, `make gds`, `make clock-report` | the stages after placement and the clock report |
+| `make xcheck`, `make scan-shift`, `make switch-sim` | the project's own checks, each with a `-fault` target that must fail |
 | `make signoff` | the whole sign-off |
 
 The test command is `make ci`.
