@@ -35,7 +35,7 @@ target against what has been measured, and the run that measured it.
 | insertion delay, every domain and mode | 350 ps or less | 323 ps mesh, 271 ps io at SS (largest: mesh in SHIFT) | [clock tree and route](runs/clock-tree-and-route.rst) |
 | clock skew, macro pins counted | 80 ps or less | 44 ps mesh, 45 ps io at SS | [clock tree and route](runs/clock-tree-and-route.rst) |
 | setup and hold after routing, every mode, SS and FF | 0 ps or better | sign-off `slack` 63 of 63 items passed; flow: +22.9 ps setup FULL SS, +3.8 ps hold FF | [clock tree and route](runs/clock-tree-and-route.rst) |
-| slew, capacitance, fanout, port buffers | no miss | port buffers missing at 942 ports | sign-off `electrical`, [pending](signoff/pending) |
+| slew, capacitance, fanout, port buffers | no miss | port buffers missing at 955 ports | sign-off `electrical`, [pending](signoff/pending) |
 | router markers | none | 0 | [clock tree and route](runs/clock-tree-and-route.rst) |
 | static IR drop | 3% (21 mV) or less | not run by the sign-off yet; 8.1 mV from macro power alone in the power grid stage, an estimate | |
 | switching simulation, 100 round trips | passes | passes: shortest pulses 588 ps mesh and 500 ps io, 12,896 lines written and 3,626 reads, each exactly once and in order | [project checks](runs/project-checks.rst) |
