@@ -61,5 +61,27 @@ of each.
      - not run
      - 52,225 (placed)
      - 7,686 (floorplan)
+   * - ``clock-tree-and-route`` (channel leaf buffers)
+     - 1d30fc5
+     - routing
+     - +18.9 (SS, propagated)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 18
+     - not recorded
+     - not recorded
+   * - ``clock-tree-and-route`` (last)
+     - d0ee189
+     - routing and GDS
+     - +22.9 (SS, propagated)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 8,631 hold cells added
+     - not recorded
 
-``signoff.csv`` is not written yet, because no whole sign-off has run.
+The last routed layout passed the sign-off's ``slack`` check (63 of 63 items)
+and failed one ``electrical`` item (port buffers), from a run of those checks
+alone. ``signoff.csv`` is not written yet, because no whole sign-off has run.
