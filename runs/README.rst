@@ -71,15 +71,15 @@ of each.
      - 18
      - not recorded
      - not recorded
-   * - ``clock-tree-and-route`` (last)
+   * - ``clock-tree-and-route`` (last, 10 ps hold margin)
      - d0ee189
      - routing and GDS
-     - +22.9 (SS, propagated)
+     - +12.3 (sign-off, SS)
      - 0
-     - +3.8 (FF)
+     - +1.8 (sign-off, SHIFT at FF)
      - 0
      - 0
-     - 8,631 hold cells added
+     - 10,088 hold cells added
      - not recorded
 
 The last routed layout passed the sign-off's ``slack`` check (63 of 63 items)

@@ -165,6 +165,15 @@ buffers, which placement does not insert:
            fail port_buffers: 955 ports meet logic with no buffer or pad between: io_in_be[0], ...
    PASS  slack        63 of 63 items passed, 794 s
 
+The last run raised the hold margin of the repair from 5 to 10 ps, after the
+sign-off had found -0.5 ps of hold in SHIFT at FF on the ``mesh_rdat_data``
+inputs of ``u_fab_rx``, and let the slew repair at routing see ``scan_en``,
+whose tree had 11 pins over the 320 ps limit (346 ps) while case analysis held
+it constant. It needed 10,088 hold cells against 8,631, and the sign-off's
+``slack`` check then passed all 63 items: +12.3 ps of setup in FULL at SS and
++1.8 ps of hold in SHIFT at FF. Its ``electrical`` check failed only on the
+955 ports without a port buffer. Its ``clocks`` check had not finished.
+
 Open
 ----
 

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/syn/ioc.synth.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "build/route/6_final.def"
+gds = "build/route/6_final.gds"
 
 # Modes: the first is the main one
 [[mode]]

@@ -32,9 +32,9 @@ target against what has been measured, and the run that measured it.
 | starting utilization | 56% | 56.06% | [placement](runs/placement.rst) |
 | outline | 1.25:1 | 193.5 x 154.7 um core (1.251:1) | [placement](runs/placement.rst) |
 | SLVT share | 35% or less | 3.2% | [placement](runs/placement.rst) |
-| insertion delay, every domain and mode | 350 ps or less | 323 ps mesh, 271 ps io at SS (largest: mesh in SHIFT) | [clock tree and route](runs/clock-tree-and-route.rst) |
-| clock skew, macro pins counted | 80 ps or less | 44 ps mesh, 45 ps io at SS | [clock tree and route](runs/clock-tree-and-route.rst) |
-| setup and hold after routing, every mode, SS and FF | 0 ps or better | sign-off `slack` 63 of 63 items passed; flow: +22.9 ps setup FULL SS, +3.8 ps hold FF | [clock tree and route](runs/clock-tree-and-route.rst) |
+| insertion delay, every domain and mode | 350 ps or less | 321 ps mesh, 270 ps io, 201 ps reg at SS (largest in SHIFT) | [clock tree and route](runs/clock-tree-and-route.rst) |
+| clock skew, macro pins counted | 80 ps or less | 44 ps mesh, 44 ps io, 16 ps reg at SS | [clock tree and route](runs/clock-tree-and-route.rst) |
+| setup and hold after routing, every mode, SS and FF | 0 ps or better | sign-off `slack` 63 of 63 items passed: +12.3 ps setup in FULL at SS, +1.8 ps hold in SHIFT at FF; 10,088 hold cells, none SLVT | [clock tree and route](runs/clock-tree-and-route.rst) |
 | slew, capacitance, fanout, port buffers | no miss | port buffers missing at 955 ports | sign-off `electrical`, [pending](signoff/pending) |
 | router markers | none | 0 | [clock tree and route](runs/clock-tree-and-route.rst) |
 | static IR drop | 3% (21 mV) or less | not run by the sign-off yet; 8.1 mV from macro power alone in the power grid stage, an estimate | |
