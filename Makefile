@@ -13,7 +13,7 @@ SDC := constraints/ioc_full.sdc constraints/ioc_half.sdc constraints/ioc_shift.s
 .PHONY: all test ci bench lint model synth floorplan place picture equiv \
         early check-floorplan check-floorplan-fault signoff clean
 
-all: place
+all: handoff
 
 # Tool steps (synthesis, layout, simulation runs, equivalence)
 include tools/tools.mk
@@ -32,9 +32,13 @@ lint:
 early: $(BUILD)/pnr/3_place.def
 	signoff run signoff/ioc.toml -j $(THREADS) --early $(BUILD)/pnr/3_place.def
 
-# Run the whole sign-off
-signoff:
-	signoff run signoff/ioc.toml
+# Build the layout and its hand-off views, run the whole sign-off on them, then
+# the project's own checks; every one runs, and any failure fails the target
+SIGNOFF_SCRIPTS := xcheck scan-shift switch-sim check-floorplan clock-report
+signoff: handoff
+	@status=0; signoff run signoff/ioc.toml -j $(THREADS) || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # Run what CI runs
 ci:

@@ -2,8 +2,12 @@
 
 source /opt/signoff/sdc.tcl
 
-# Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drive and load every port. The block's Liberty views are written without the
+# drivers, because a timing model counts an input's driving cell into each of
+# its arcs, and the die top adds its own drivers to them again.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Mesh interface

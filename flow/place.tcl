@@ -69,6 +69,26 @@ foreach tie $tie_cells {
 # Stitch the scan chains by place and buffer scan_en
 scan_stitch $result_dir/scan_chains.txt
 scan_enable_tree
+
+# Put a buffer on every data port, so that each port meets one known cell at the
+# block's edge and the die top sees the same load and drive on every pin. The
+# clock ports are left out: each meets its clock switch's gate directly. Inputs
+# that a mode holds by case analysis are skipped by the command and get theirs
+# by name.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name [$bterm getName]_port_buffer
+    } else {
+        lappend unbuffered [$bterm getName]
+    }
+}
+puts "place: [llength $unbuffered] output ports left without a port buffer [lrange $unbuffered 0 9]"
 global_connect
 
 # Repair slew, load and setup

@@ -102,6 +102,8 @@ set scan_enable_trunk_size 12
 set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_ports {clk_mesh clk_mesh_half clk_io_g5 clk_io_g4 clk_reg tclk}
 
 # Placement
 set signal_layers M2-M7

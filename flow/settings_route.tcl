@@ -11,9 +11,17 @@ foreach vt {LVT RVT SLVT} {
         lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
     }
 }
-# The macros have one typical view, which serves both corners.
+set typical_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%s_TT_nldm_211120.lib.gz INVBUF_%s_TT_nldm_220122.lib.gz OA_%s_TT_nldm_211120.lib.gz
+                   SEQ_%s_TT_nldm_220123.lib SIMPLE_%s_TT_nldm_211120.lib.gz} {
+        lappend typical_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+# The macros have one typical view, which serves every corner.
 foreach master $macro_masters {
     lappend fast_libs $platform_dir/lib/NLDM/$master.lib
+    lappend typical_libs $platform_dir/lib/NLDM/$master.lib
 }
 
 # Clock tree
