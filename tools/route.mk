@@ -97,3 +97,34 @@ clock-report-fault: $(ROUTE_DIR)/4_cts.odb
 	    grep -E "FAIL|^    |^clocks: limits" $(ROUTE_DIR)/cases/clock_report.log; \
 	    echo "clock-report-fault: the report failed as it must"; \
 	fi
+
+# Hand-off views for the die top: GDS, LEF, Liberty of each mode at each corner,
+# the netlist, SPEF and the mode constraints
+HANDOFF_DIR := build/handoff
+HANDOFF_MODES := full half shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_INPUTS := flow/settings.tcl flow/settings_route.tcl flow/handoff.tcl $(ROUTE_SDC)
+HANDOFF_RUN = ROUTE_DIR=$(ROUTE_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) -threads 1 -no_splash -exit
+
+.PHONY: handoff
+
+$(HANDOFF_DIR)/handoff.sha256: route-inputs
+	$(call route_stamp,$(HANDOFF_INPUTS))
+
+# Each Liberty view is written in a session of its own, with one corner loaded
+$(HANDOFF_DIR)/ioc_%.lib: $(HANDOFF_DIR)/handoff.sha256 $(ROUTE_DIR)/6_final.def
+	@VIEW=$* $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/ioc_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/ioc_$*.log; exit 1; }
+	@grep -E "^handoff: " $(HANDOFF_DIR)/ioc_$*.log
+
+$(HANDOFF_DIR)/ioc.lef: $(HANDOFF_DIR)/handoff.sha256 $(ROUTE_DIR)/6_final.def
+	@VIEW=lef $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/ioc_lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/ioc_lef.log; exit 1; }
+	@grep -E "^handoff: " $(HANDOFF_DIR)/ioc_lef.log
+
+handoff: $(HANDOFF_DIR)/ioc.lef $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/ioc_$(view).lib) $(ROUTE_DIR)/6_final.gds
+	@cp $(ROUTE_DIR)/6_final.gds $(HANDOFF_DIR)/ioc.gds
+	@cp $(ROUTE_DIR)/6_final.v $(HANDOFF_DIR)/ioc.v
+	@cp $(ROUTE_DIR)/6_final.spef $(HANDOFF_DIR)/ioc.spef
+	@mkdir -p $(HANDOFF_DIR)/constraints
+	@cp $(ROUTE_SDC) $(HANDOFF_DIR)/constraints/
+	@ls $(HANDOFF_DIR) | grep -v -E "\.log$$|\.sha256$$" | sed 's/^/handoff: /'
