@@ -56,6 +56,7 @@ module tb_controller
   bit [127:0] last_header;
   data_t    last_data;
   int       io_reset_cycles;
+  bit       reset_acted;     // the power-up reset has reached the io and mesh domains
   int       mesh_reset_cycles;
 
   function automatic void push(bit [127:0] header, data_t data, be_t be);
@@ -128,6 +129,10 @@ module tb_controller
     #0.010;
     io_reset_cycles   = rst_io_n === 1'b1 ? 0 : io_reset_cycles + 1;
     mesh_reset_cycles = rst_mesh_n === 1'b1 ? 0 : mesh_reset_cycles + 1;
+    // Until the power-up reset has acted, the outputs hold whatever the flops
+    // started with: judge nothing and take no beat before then
+    if (io_reset_cycles > 3 && mesh_reset_cycles > 8) reset_acted = 1;
+    if (!reset_acted) return;
     if (io_reset_cycles > 3 && (io_in_ready !== 1'b0 || io_out_valid !== 1'b0))
       error("io_in_ready or io_out_valid set during an io reset");
     if (mesh_reset_cycles > 8 && (io_in_ready !== 1'b0 || io_out_valid !== 1'b0))
