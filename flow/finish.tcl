@@ -37,7 +37,8 @@ puts "finish: [count_route_markers $route_dir/6_final_drc.rpt] router violations
 # Write the final views
 write_db $route_dir/6_final.odb
 write_def $route_dir/6_final.def
-write_verilog $route_dir/6_final.v
+# The netlist leaves out taps and fill, which hold no logic
+write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $route_dir/6_final.v
 
 # Hand the inputs of the GDS merge to the layout editor
 set file [open $route_dir/6_final.gds.json w]

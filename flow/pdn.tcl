@@ -41,7 +41,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays above M6 stand closer than the rules allow, so their
 # cut pitch is set by hand.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $upper_cut_pitch -max_columns $upper_via_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # Straps over the macros, across their M4 supply stripes

@@ -89,6 +89,25 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "place: [llength $unbuffered] output ports left without a port buffer [lrange $unbuffered 0 9]"
+# An input that the logic never reads (reserved and ignored bits) keeps no
+# buffer, which would drive nothing
+set dead_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $port_buffer} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        lappend dead_buffers $inst
+    }
+}
+foreach inst $dead_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "place: [llength $dead_buffers] port buffers removed from inputs that nothing reads"
 global_connect
 
 # Repair slew, load and setup

@@ -77,8 +77,9 @@ set supply_pitch_m6 5.400
 set supply_width_m8 0.800
 set supply_pitch_m8 10.800
 set supply_width_m9 0.800
-set supply_pitch_m9 10.800
+set supply_pitch_m9 5.400
 set upper_cut_pitch {0.34 0.10}
+set upper_via_columns 2            ;# keeps the M7 pads of the M6 to M9 stacks within the 640 nm width limit
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set supply_voltage 0.70
