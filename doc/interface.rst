@@ -496,7 +496,9 @@ Fabric interface
 
 The fabric side has six channels. Every channel carries at most one message a
 mesh cycle, in the cycle in which its ``valid`` is 1. There is no ready: each
-channel is flow controlled by credits.
+channel is flow controlled by credits. The snoop and completion channels
+each carry one message kind, SnpInv and GntE, so the IOC does not decode
+``mesh_snp_opcode`` or ``mesh_cmp_opcode``.
 
 Credits
 ~~~~~~~
@@ -698,7 +700,8 @@ or more cycles later, and ``reg_rdata`` is valid in that cycle. An access ends
 in the cycle in which ``reg_req`` and ``reg_ack`` are both 1. ``reg_req`` may
 stay at 1 to start the next access at once. Every access is acknowledged.
 Reads of unmapped addresses return zero and writes to them are ignored.
-Address bits 1 and 0 are ignored.
+Address bits 1 and 0 are ignored, and so are the bits of ``reg_wdata`` above a
+register's fields.
 
 .. list-table::
    :header-rows: 1

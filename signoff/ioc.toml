@@ -1,6 +1,8 @@
 # Flugelhorn-IOC sign-off configuration
 include = "signoff/ioc.limits.toml"
 design = "design.json"
+# A flat block of 60,000 cells and 24 macros: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/syn/ioc.synth.v"
@@ -38,6 +40,27 @@ name = "fakeram7_64x28"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
 model = ["rtl/macros/fakeram7_64x28.v"]
+
+# Inputs that the logic never reads, each as the interface specification allows
+[[allow]]
+what = "unread_input"
+names = ["io_in_hdr[126]", "io_in_hdr[127]"]
+reason = "reserved request header bits, which the IOC ignores (Interface, Request header); the inbound buffer keeps its own flags in these two bit places"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_snp_opcode", "mesh_cmp_opcode"]
+reason = "the snoop and completion channels each carry one message kind, SnpInv and GntE, so their opcodes are not decoded (Interface, Fabric interface)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register address bits 1 and 0 are ignored (Interface, Register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies above bit 4, and write data bits above a register's fields are ignored (Interface, Register port)"
 
 # Crossings
 [[crossing]]
@@ -78,8 +101,8 @@ reason = "error events sent as toggles, so that each one changes a single level"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.mode_bit", "u_mesh_ckmux.enable_*", "u_io_ckmux.enable_*"]
-reason = "the mode select and the clock switch enables, which change only under quiesce"
+from = ["u_regs.mode_bit", "u_regs.switch_bit", "u_mesh_ckmux.enable_*", "u_io_ckmux.enable_*"]
+reason = "the mode select, the registered switch window and the clock switch enables, which change only under quiesce; the window is a register output, so its level cannot glitch"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,3 +115,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and scan_en is held low in functional mode"
+
+# Outline at RTL freeze: 56% starting utilization at 1.25:1 from the measured
+# cell and macro area gives a core of 193.536 x 154.710 um in a die of
+# 196.776 x 157.950 um
+[[goal]]
+figure = "die_width_um"
+max = 196.78
+
+[[goal]]
+figure = "die_height_um"
+max = 157.95
