@@ -10,7 +10,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 SDC := constraints/ioc_full.sdc constraints/ioc_half.sdc constraints/ioc_shift.sdc
 
-.PHONY: all test ci bench lint model synth floorplan place picture equiv \
+.PHONY: all test ci bench lint model synth floorplan place picture equiv macro-hold-cells \
         early check-floorplan check-floorplan-fault signoff clean
 
 all: handoff
@@ -33,12 +33,19 @@ early: $(BUILD)/pnr/3_place.def
 	signoff run signoff/ioc.toml -j $(THREADS) --early $(BUILD)/pnr/3_place.def
 
 # Build the layout and its hand-off views, run the whole sign-off on them, then
-# the project's own checks; every one runs, and any failure fails the target
-SIGNOFF_SCRIPTS := xcheck scan-shift switch-sim check-floorplan clock-report
+# the project's own checks, the simulations on the routed netlist; every one
+# runs, and any failure fails the target
+SIGNOFF_SCRIPTS := xcheck scan-shift switch-sim check-floorplan clock-report macro-hold-cells
 signoff: handoff
 	@status=0; signoff run signoff/ioc.toml -j $(THREADS) || status=1; \
-	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(ROUTE_DIR)/6_final.v SWITCH_NETLIST=$(ROUTE_DIR)/6_final.v || status=1; \
+	done; \
 	exit $$status
+
+# Count the hold cells ahead of the macros' inputs on the routed layout
+macro-hold-cells: $(ROUTE_DIR)/6_final.def
+	@ROUTE_DIR=$(ROUTE_DIR) $(OPENROAD) -no_splash -exit scripts/macro_hold_cells.tcl | grep -E "^macro hold cells:"
 
 # Run what CI runs
 ci:
