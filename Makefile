@@ -10,7 +10,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 SDC := constraints/ioc_full.sdc constraints/ioc_half.sdc constraints/ioc_shift.sdc
 
-.PHONY: all test ci bench lint model synth floorplan place picture equiv macro-hold-cells \
+.PHONY: all test ci bench lint model synth floorplan place picture equiv macro-hold-cells pictures \
         early check-floorplan check-floorplan-fault signoff clean
 
 all: handoff
@@ -46,6 +46,11 @@ signoff: handoff
 # Count the hold cells ahead of the macros' inputs on the routed layout
 macro-hold-cells: $(ROUTE_DIR)/6_final.def
 	@ROUTE_DIR=$(ROUTE_DIR) $(OPENROAD) -no_splash -exit scripts/macro_hold_cells.tcl | grep -E "^macro hold cells:"
+
+# The small layout pictures committed in runs/, reduced from the layout images
+pictures: $(PNR_DIR)/layout.png $(ROUTE_DIR)/routed.png
+	convert $(PNR_DIR)/layout.png -resize 640x -colors 64 PNG8:runs/placed.png
+	convert $(ROUTE_DIR)/routed.png -resize 640x -colors 64 PNG8:runs/routed.png
 
 # Run what CI runs
 ci:
