@@ -4,7 +4,7 @@ Integration notes
 The IOC is handed to the die top as a hard block: GDS, a LEF abstract,
 Liberty timing views at SS, TT and FF, the routed netlist, SPEF and the three
 mode SDCs. ``make handoff`` builds them from the routed database into
-``build/handoff``. Eight copies are placed on the I/O die, one for each x16
+``build/handoff`` (see Hand-off views below). Eight copies are placed on the I/O die, one for each x16
 root port, with the mesh pins facing the mesh stop (north) and the controller
 pins facing the PCIe controller (south).
 
@@ -53,3 +53,51 @@ The block's supply pins are its M9 straps. The static drop limit of 3% is
 shared between the block and the die top because their drops add. The
 block's own drop is reported in the run records, and the die top must keep
 its grid's share within the remainder.
+
+Ports
+-----
+
+Every data port meets one buffer at the block's edge, placed as ``BUFx2``
+and sized by timing repair: each input drives one buffer input, and each
+output is driven by a buffer. The clock
+ports meet their clock switch's NAND gate directly, and the 35 inputs that
+the logic never reads (reserved and ignored bits, listed in the sign-off
+configuration) meet nothing. The block's SDCs drive every input with
+``BUFx4_ASAP7_75t_R`` and load every output with 4 fF.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/handoff``
+     - contents
+   * - ``ioc.gds``
+     - the merged layout; the SRAM macros are empty cells of their LEF size,
+       because the kit ships no layout for them
+   * - ``ioc.lef``
+     - abstract with every pin, and each used layer blocked over the die
+   * - ``ioc_MODE_CORNER.lib``
+     - one timing model for each of FULL, HALF and SHIFT at SS, TT and FF,
+       each written in a session that loads only its own corner
+   * - ``ioc.v``
+     - the routed netlist without taps and fill
+   * - ``ioc.spef``
+     - parasitics extracted from the routed layout with the kit's one set of
+       RC rules
+   * - ``constraints/``
+     - the three mode SDCs and the files that they source
+
+The timing models are written without the port drivers of the SDCs, because
+a model would count an input's driving cell into each of its arcs and the die
+top adds its own. They leave out path exceptions given with ``-through`` or
+``-to`` (the timing tool warns of this), so that the crossing bounds inside
+the block are not in the models. ``constraints/ports.sdc`` takes the mean
+clock arrival at the port registers from the helper ``sdc.tcl`` of the
+sign-off command; a die top that reads the block's SDCs needs that helper or
+its own equivalent of ``at_mean_arrival``.
+
+The SRAM macros have typical Liberty views only, and every view's figures
+through them are estimates at SS and FF.
+
