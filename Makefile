@@ -39,13 +39,13 @@ SIGNOFF_SCRIPTS := xcheck scan-shift switch-sim check-floorplan clock-report mac
 signoff: handoff
 	@status=0; signoff run signoff/ioc.toml -j $(THREADS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
-	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(ROUTE_DIR)/6_final.v SWITCH_NETLIST=$(ROUTE_DIR)/6_final.v || status=1; \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v SWITCH_NETLIST=$(FINAL).v || status=1; \
 	done; \
 	exit $$status
 
 # Count the hold cells ahead of the macros' inputs on the routed layout
-macro-hold-cells: $(ROUTE_DIR)/6_final.def
-	@ROUTE_DIR=$(ROUTE_DIR) $(OPENROAD) -no_splash -exit scripts/macro_hold_cells.tcl | grep -E "^macro hold cells:"
+macro-hold-cells: $(FINAL).def
+	@ROUTE_DIR=$(ROUTE_DIR) ROUTED_DEF=$(FINAL).def $(OPENROAD) -no_splash -exit scripts/macro_hold_cells.tcl | grep -E "^macro hold cells:"
 
 # The small layout pictures committed in runs/, reduced from the layout images
 pictures: $(PNR_DIR)/layout.png $(ROUTE_DIR)/routed.png

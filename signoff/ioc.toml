@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/syn/ioc.synth.v"
-def = "build/route/6_final.def"
-gds = "build/route/6_final.gds"
+def = "build/route/7_eco.def"
+gds = "build/route/7_eco.gds"
 
 # Modes: the first is the main one
 [[mode]]

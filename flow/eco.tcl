@@ -1,0 +1,119 @@
+# IOC ECO on the routed layout
+#
+# Mends the hold and slew misses that remain after detailed routing, on the
+# parasitics extracted from the routes. Only new and resized cells and the
+# cells that must give way to them move; only the nets whose pins changed or
+# moved are routed again. Reads 6_final.odb and writes 7_eco.odb with its
+# DEF, netlist, parasitics and GDS inputs.
+
+source flow/settings.tcl
+source flow/settings_route.tcl
+source flow/settings_eco.tcl
+source flow/timing.tcl
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+foreach lib $fast_libs {
+    if {$lib ni $slow_libs} {
+        read_liberty $lib
+    }
+}
+read_db $route_dir/6_final.odb
+set block [ord::get_db_block]
+
+# Time every mode on the extracted routes
+define_modes
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layers $clock_wire_layers
+read_spef $route_dir/6_final.spef
+time_built_tree
+report_scene_slack eco_start
+
+# Note where every cell stands, to tell afterwards which ones moved
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Slew and load, with the held ports free as in routing
+set_dont_use $route_dont_use
+dict for {mode sdc} $mode_sdc {
+    set_mode $mode
+    unset_case_analysis [get_ports $held_ports]
+}
+repair_design -slew_margin $eco_slew_margin
+time_built_tree
+
+# Hold, with LVT buffers and delay cells alone
+set_dont_use $hold_barred_cells
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit -skip_cell_moves
+unset_dont_use $hold_barred_cells
+set_dont_use $route_dont_use
+detailed_placement
+
+# Count the new cells, and free the wires of every net whose pins changed or moved
+set added [dict create]
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] location master
+        if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+    } else {
+        dict incr added [[$inst getMaster] getName]
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [tcl::mathop::+ 0 {*}[dict values $added]] cells added: $added"
+puts "eco: [dict size $changed_nets] nets to route again"
+
+global_route -end_incremental
+detailed_route \
+    -output_drc $route_dir/7_eco_drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1
+puts "eco: [count_route_markers $route_dir/7_eco_drc.rpt] violations left by the router"
+set antennas [check_antennas -report_file $route_dir/7_eco_antenna.rpt]
+puts "eco: $antennas antenna violations on the detailed routes"
+
+# Fill the rows again and connect the supplies
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_db $route_dir/7_eco.odb
+write_def $route_dir/7_eco.def
+write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $route_dir/7_eco.v
+
+# Hand the inputs of the GDS merge to the layout editor
+set file [open $route_dir/7_eco.gds.json w]
+puts $file [format {{"def": "%s", "gds": "%s", "tech": "%s", "lefs": [%s], "cell_gds": [%s], "allow_empty": "%s"}} \
+    $route_dir/7_eco.def $route_dir/7_eco.gds $gds_technology \
+    [join [lmap lef [concat [list $tech_lef] $cell_lefs $macro_lefs] { string cat \" $lef \" }] ", "] \
+    [join [lmap gds $gds_cells { string cat \" $gds \" }] ", "] \
+    $gds_empty_cells]
+close $file
+
+# Extract again and time every mode at SS and FF
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $route_dir/7_eco.spef
+read_spef $route_dir/7_eco.spef
+time_built_tree
+set worst [report_scene_slack eco]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" [dict get $worst setup] [dict get $worst hold]]
+report_design_area
