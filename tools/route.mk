@@ -11,13 +11,17 @@ ROUTE_INPUTS := $(ROUTE_DIR)/4_cts.odb flow/settings.tcl flow/settings_route.tcl
     flow/route.tcl $(ROUTE_SDC)
 FINISH_INPUTS := $(ROUTE_DIR)/5_route.odb flow/settings.tcl flow/settings_route.tcl flow/timing.tcl \
     flow/finish.tcl flow/merge_gds.py $(ROUTE_SDC)
+ECO_INPUTS := $(ROUTE_DIR)/6_final.odb flow/settings.tcl flow/settings_route.tcl flow/settings_eco.tcl \
+    flow/timing.tcl flow/eco.tcl flow/merge_gds.py $(ROUTE_SDC)
+# The last stage of the layout, which the hand-off views and sign-off read
+FINAL := $(ROUTE_DIR)/7_eco
 CLOCK_CASE := tests/cases/macro_clock_own_tree.tcl
 
 ifeq ($(shell test $(ROUTE_THREADS) -le 8 && echo ok),)
 $(error ROUTE_THREADS is $(ROUTE_THREADS): the layout steps share the machine and take 8 threads at most)
 endif
 
-.PHONY: cts route finish gds routed-picture clock-report clock-report-fault route-inputs
+.PHONY: cts route finish gds eco routed-picture clock-report clock-report-fault route-inputs
 
 # Stamp the content of a step's inputs; the stamp's date moves only when that content does
 define route_stamp
@@ -40,6 +44,9 @@ $(ROUTE_DIR)/route.sha256: route-inputs $(ROUTE_DIR)/4_cts.odb
 
 $(ROUTE_DIR)/finish.sha256: route-inputs $(ROUTE_DIR)/5_route.odb
 	$(call route_stamp,$(FINISH_INPUTS))
+
+$(ROUTE_DIR)/eco.sha256: route-inputs $(ROUTE_DIR)/6_final.def
+	$(call route_stamp,$(ECO_INPUTS))
 
 cts: $(ROUTE_DIR)/4_cts.odb
 
@@ -70,17 +77,30 @@ $(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/6_final.def
 	    > $(ROUTE_DIR)/6_final_gds.log 2>&1 || { tail -20 $(ROUTE_DIR)/6_final_gds.log; exit 1; }
 	@grep -E "^gds: " $(ROUTE_DIR)/6_final_gds.log
 
+eco: $(ROUTE_DIR)/7_eco.gds
+
+$(ROUTE_DIR)/7_eco.def: $(ROUTE_DIR)/eco.sha256
+	@echo "layout: ECO for the last hold and slew misses"
+	@$(ROUTE_RUN) flow/eco.tcl > $(ROUTE_DIR)/7_eco.log 2>&1 || { tail -20 $(ROUTE_DIR)/7_eco.log; exit 1; }
+	@grep -E "^eco: " $(ROUTE_DIR)/7_eco.log
+
+$(ROUTE_DIR)/7_eco.gds: $(ROUTE_DIR)/7_eco.def
+	@echo "layout: merging the cell layouts into $@"
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/merge_gds.py -rd inputs=$(ROUTE_DIR)/7_eco.gds.json \
+	    > $(ROUTE_DIR)/7_eco_gds.log 2>&1 || { tail -20 $(ROUTE_DIR)/7_eco_gds.log; exit 1; }
+	@grep -E "^gds: " $(ROUTE_DIR)/7_eco_gds.log
+
 routed-picture: $(ROUTE_DIR)/routed.png
 
-$(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/6_final.def flow/layout_image.tcl
-	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ROUTE_DIR)/6_final.def IMAGE_FILE=$@ \
+$(ROUTE_DIR)/routed.png: $(FINAL).def flow/layout_image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL).def IMAGE_FILE=$@ \
 	    $(OPENROAD) -no_splash -exit flow/layout_image.tcl > $(ROUTE_DIR)/routed_image.log 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/routed_image.log; exit 1; }
 	@echo "layout: picture in $@"
 
 # Insertion delay and skew of every domain, mode and corner on the routed design
-clock-report: $(ROUTE_DIR)/5_route.odb
-	@CLOCK_DB=$(ROUTE_DIR)/5_route.odb $(ROUTE_RUN) scripts/clock_report.tcl 2>&1 | tee $(ROUTE_DIR)/clock_report.log \
+clock-report: $(FINAL).def
+	@CLOCK_DB=$(FINAL).odb $(ROUTE_RUN) scripts/clock_report.tcl 2>&1 | tee $(ROUTE_DIR)/clock_report.log \
 	    | grep -E "^clocks: |^(mode|full|half|shift) |^    "; exit $${PIPESTATUS[0]}
 
 # The report must fail on a tree where one macro clock pin is left on a tree of its own
@@ -105,7 +125,7 @@ HANDOFF_MODES := full half shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_INPUTS := flow/settings.tcl flow/settings_route.tcl flow/handoff.tcl $(ROUTE_SDC)
-HANDOFF_RUN = ROUTE_DIR=$(ROUTE_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) -threads 1 -no_splash -exit
+HANDOFF_RUN = ROUTE_DIR=$(ROUTE_DIR) FINAL_STAGE=$(notdir $(FINAL)) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) -threads 1 -no_splash -exit
 
 .PHONY: handoff
 
@@ -113,18 +133,18 @@ $(HANDOFF_DIR)/handoff.sha256: route-inputs
 	$(call route_stamp,$(HANDOFF_INPUTS))
 
 # Each Liberty view is written in a session of its own, with one corner loaded
-$(HANDOFF_DIR)/ioc_%.lib: $(HANDOFF_DIR)/handoff.sha256 $(ROUTE_DIR)/6_final.def
+$(HANDOFF_DIR)/ioc_%.lib: $(HANDOFF_DIR)/handoff.sha256 $(FINAL).def
 	@VIEW=$* $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/ioc_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/ioc_$*.log; exit 1; }
 	@grep -E "^handoff: " $(HANDOFF_DIR)/ioc_$*.log
 
-$(HANDOFF_DIR)/ioc.lef: $(HANDOFF_DIR)/handoff.sha256 $(ROUTE_DIR)/6_final.def
+$(HANDOFF_DIR)/ioc.lef: $(HANDOFF_DIR)/handoff.sha256 $(FINAL).def
 	@VIEW=lef $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/ioc_lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/ioc_lef.log; exit 1; }
 	@grep -E "^handoff: " $(HANDOFF_DIR)/ioc_lef.log
 
-handoff: $(HANDOFF_DIR)/ioc.lef $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/ioc_$(view).lib) $(ROUTE_DIR)/6_final.gds
-	@cp $(ROUTE_DIR)/6_final.gds $(HANDOFF_DIR)/ioc.gds
-	@cp $(ROUTE_DIR)/6_final.v $(HANDOFF_DIR)/ioc.v
-	@cp $(ROUTE_DIR)/6_final.spef $(HANDOFF_DIR)/ioc.spef
+handoff: $(HANDOFF_DIR)/ioc.lef $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/ioc_$(view).lib) $(FINAL).gds
+	@cp $(FINAL).gds $(HANDOFF_DIR)/ioc.gds
+	@cp $(FINAL).v $(HANDOFF_DIR)/ioc.v
+	@cp $(FINAL).spef $(HANDOFF_DIR)/ioc.spef
 	@mkdir -p $(HANDOFF_DIR)/constraints
 	@cp $(ROUTE_SDC) $(HANDOFF_DIR)/constraints/
 	@ls $(HANDOFF_DIR) | grep -v -E "\.log$$|\.sha256$$" | sed 's/^/handoff: /'
