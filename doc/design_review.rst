@@ -93,7 +93,7 @@ First review
      - Hold buffers on macro inputs are missing from the budgets.
      - minor
      - Counted in cells, area and channel width. Macro pins clocked up to 40 ps early.
-     - placement and route records
+     - ``make macro-hold-cells`` on the routed layout; placement, route and first whole sign-off records
    * - R16
      - "The read side faces south" can't be built.
      - minor

@@ -57,6 +57,77 @@ switch. Every credit count was back at its depth after each of the 200
 switches, and ERROR stayed 0. The netlist came out of reset from an unknown
 start, and no mesh or io control output was unknown after it.
 
+On the routed layout
+--------------------
+
+The checks were run again on the layout ``eco`` (the hold and slew ECO of
+the layout of commit a42cce5, flow of commit 3a555ef), with the simulations
+on its routed netlist ``7_eco.v``, which holds the clock trees, the hold cells
+and the port buffers. All passed. The commands were those of ``make
+signoff``, run one at a time with ``ROUTE_DIR`` and ``PNR_DIR`` naming the
+folders of that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - design
+     - result
+     - figures
+   * - ``xcheck``
+     - RTL
+     - pass
+     - 783 mesh, 921 io and 90 reg cycles, 0 unknown outputs
+   * - ``scan-shift``
+     - routed netlist after the ECO
+     - pass
+     - 16 of 16 chains return 300 of 300 bits
+   * - ``switch-sim``
+     - routed netlist after the ECO
+     - pass
+     - 100 round trips, 12,896 lines written and 3,626 reads, all in order;
+       shortest pulses 0.588 ns at the mesh switch and 0.500 ns at the io
+       switch, the limits themselves
+   * - ``check-floorplan``
+     - placement of a42cce5
+     - pass
+     - 56.52% at the start with taps, core 193.54 x 154.71 um (1.251:1), 11
+       channels of 16.93 um, 16 chains each within one domain
+   * - ``clock-report``
+     - ``7_eco.odb``
+     - pass
+     - insertion at most 318.8 ps (mesh, SHIFT at SS); skew at most 57.6 ps
+       (io at SS), 46.9 ps mesh, 17.5 ps reg
+   * - ``macro-hold-cells``
+     - ``7_eco.def``
+     - counted
+     - 2,589 delay cells (186.9 um2) ahead of 1,881 of the 3,588 macro data,
+       address and enable pins: 1,997 at the 128x64 register files, 559 at
+       the 64x256 line stores, 33 at the 64x28 tag macro
+   * - SLVT share
+     - ``7_eco.v``
+     - within 35%
+     - 3,301 of 65,542 cells (5.0%), taps and fill aside; 18,672 LVT and
+       43,569 RVT
+
+The clock report's lines at SS, with insertion from the clock port (the
+switch included) to the earliest and latest sink, and skew between them,
+were::
+
+    full   ss    mesh   clk_mesh         9379      255.2      302.0     46.8  PASS
+    full   ss    io     clk_io_g5        1501      195.1      252.8     57.6  PASS
+    full   ss    reg    clk_reg           361      162.0      179.4     17.5  PASS
+    half   ss    mesh   clk_mesh_half    9379      260.1      307.0     46.9  PASS
+    half   ss    io     clk_io_g4        1501      198.4      256.1     57.6  PASS
+    shift  ss    mesh   tclk             9379      272.0      318.8     46.9  PASS
+    shift  ss    io     tclk             1501      225.5      283.1     57.6  PASS
+    shift  ss    reg    tclk              361      178.8      196.3     17.5  PASS
+    clocks: limits 350 ps insertion and 80 ps skew, 0 misses
+
+Two ``make`` runs started side by side once stopped with ``cannot remove
+'build/syn/synth.sha256.next'``: both run the synthesis stamp's recipe. The
+targets are meant to be run one at a time.
+
 Bad inputs
 ----------
 
@@ -94,7 +165,7 @@ Not checked
 
 - The switching simulation has no delays, so it shows only logic hazards at
   the switch, not a pulse shortened by unequal delays of the two NAND2 paths.
-  It runs on the synthesized netlist, before the clock tree is built.
+  CI runs it on the synthesized netlist; ``make signoff`` on the routed one.
 - The writes are full lines, so the IOC owns no line and snoops are answered
   by RspI or RspIGiveUp only. Snoop data (RspFwd) is not crossed with a
   switch.
@@ -102,6 +173,5 @@ Not checked
 - The four-state reset check runs on the RTL. The netlists start from an
   unknown state in the other two checks, but their outputs are not checked
   there during reset.
-- The placed netlist's floorplan stamp holds an earlier pin script than
-  commit d0ee189. Because chains are stitched by location, the scan check
-  has to be run again on the next placement.
+- The scan chains were stitched again on the placement of commit a42cce5,
+  and the scan check passed on that placement's routed netlist (above).
