@@ -98,7 +98,8 @@
       "+test=unaligned_write",
       "+test=io_reset",
       "+test=mesh_reg_reset",
-      "+test=mode_switch"
+      "+test=mode_switch",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/specification.rst",

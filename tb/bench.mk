@@ -9,7 +9,7 @@ BENCH_PERIOD := 1.176
 # Each run is named by its plusargs joined with commas, as the sign-off names it
 BENCH_RUNS := test=workload test=random,seed=1 test=merge_snoop test=snoop_latency test=alias \
               test=read_snoop test=producer_consumer test=multiline_read test=unaligned_write \
-              test=io_reset test=mesh_reg_reset test=mode_switch
+              test=io_reset test=mesh_reg_reset test=mode_switch test=scan_clock
 
 .PHONY: bench bench-build
 

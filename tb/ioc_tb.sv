@@ -74,6 +74,13 @@ module ioc_tb;
   logic [15:0] scan_in = 0;
   bit   half;
 
+  // Every switch selects tclk in scan mode, so the models follow it there
+  wire mesh_clock      = scan_mode ? tclk : clk_mesh;
+  wire mesh_half_clock = scan_mode ? tclk : clk_mesh_half;
+  wire io_clock        = scan_mode ? tclk : clk_io_g5;
+  wire io_half_clock   = scan_mode ? tclk : clk_io_g4;
+  wire reg_clock       = scan_mode ? tclk : clk_reg;
+
   // ports
   wire [15:0]  scan_out;
   wire         io_in_valid, io_in_ready;
@@ -175,8 +182,8 @@ module ioc_tb;
   );
 
   tb_controller controller (
-    .clk_io_g5    (clk_io_g5),
-    .clk_io_g4    (clk_io_g4),
+    .clk_io_g5    (io_clock),
+    .clk_io_g4    (io_half_clock),
     .rst_io_n     (rst_io_n),
     .rst_mesh_n   (rst_mesh_n),
     .half         (half),
@@ -192,8 +199,8 @@ module ioc_tb;
   );
 
   tb_fabric fabric (
-    .clk_mesh         (clk_mesh),
-    .clk_mesh_half    (clk_mesh_half),
+    .clk_mesh         (mesh_clock),
+    .clk_mesh_half    (mesh_half_clock),
     .rst_mesh_n       (rst_mesh_n),
     .half             (half),
     .mesh_req_valid   (mesh_req_valid),
@@ -230,7 +237,7 @@ module ioc_tb;
   );
 
   tb_registers registers (
-    .clk_reg   (clk_reg),
+    .clk_reg   (reg_clock),
     .rst_reg_n (rst_reg_n),
     .reg_req   (reg_req),
     .reg_wr    (reg_wr),
@@ -250,16 +257,16 @@ module ioc_tb;
   // Wake just after the models have handled a falling edge
   task automatic wait_mesh(int cycles);
     repeat (cycles) begin
-      if (half) @(negedge clk_mesh_half);
-      else @(negedge clk_mesh);
+      if (half) @(negedge mesh_half_clock);
+      else @(negedge mesh_clock);
       #0.015;
     end
   endtask
 
   task automatic wait_io(int cycles);
     repeat (cycles) begin
-      if (half) @(negedge clk_io_g4);
-      else @(negedge clk_io_g5);
+      if (half) @(negedge io_half_clock);
+      else @(negedge io_clock);
       #0.015;
     end
   endtask
@@ -1387,6 +1394,41 @@ module ioc_tb;
     wait_done(8000, "HALF after a register reset");
   endtask
 
+  // Scan mode
+
+  // The mission clocks keep running, so a domain left on one of them also trips the models' edge checks
+  task automatic test_scan_clock();
+    line_t   base = 40'h00e0_0000;
+    data_t   data;
+    poison_t poison;
+    int      id;
+
+    // write and read lines
+    note("scan clock: writes and reads with every domain on tclk");
+    for (int i = 0; i < 8; i++) write_full(base + i, chance(20));
+    for (int i = 0; i < 4; i++) write_partial(base + 16 + i, chance(20));
+    controller.read({base, 6'd0}, 512);
+    controller.read({base + 16, 6'd8}, 200);
+    wait_done(2000, "scan clock: traffic");
+
+    // snoop an owned line
+    note("scan clock: snoop of an owned line");
+    wait_owned(base + 19, 2000, "scan clock: owned line");
+    id = fabric.cpu_read(base + 19);
+    fabric.cpu_wait(id, 2000, data, poison);
+
+    // quiesce and read the registers back
+    quiesce("scan clock");
+    expect_reg(CTRL, 32'h1, 1, "CTRL.QUIESCE in scan mode");
+    expect_reg(STATUS, 32'h1, 1, "QUIESCED in scan mode");
+    expect_reg(LINES_IN, '1, controller.writes_taken, "LINES_IN in scan mode");
+    expect_reg(LINES_OUT, '1, controller.beats_done, "LINES_OUT in scan mode");
+    expect_reg(SNOOPS, '1, snoops_answered(), "SNOOPS in scan mode");
+    unquiesce();
+    note($sformatf("scan clock: %0d writes, %0d completion beats, %0d snoops on tclk",
+                   controller.writes_taken, controller.beats_done, snoops_answered()));
+  endtask
+
   // Test selection
 
   function automatic int name_seed(string name);
@@ -1401,6 +1443,9 @@ module ioc_tb;
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed ^ name_seed(test_name));
     note($sformatf("test %s, seed %0d, mesh period %0.3f ns", test_name, seed, mesh_period));
+
+    // Set scan_mode ahead of the power-up reset and hold it, because it is a static input
+    scan_mode = test_name == "scan_clock";
     power_up();
     case (test_name)
       "workload":          test_workload();
@@ -1415,6 +1460,7 @@ module ioc_tb;
       "io_reset":          test_io_reset();
       "mesh_reg_reset":    test_mesh_reg_reset();
       "mode_switch":       test_mode_switch();
+      "scan_clock":        test_scan_clock();
       default:             error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
