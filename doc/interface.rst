@@ -60,7 +60,10 @@ Each domain has one glitch-free clock switch. The mesh switch selects
 ``clk_mesh`` in FULL and ``clk_mesh_half`` in HALF, the io switch selects
 ``clk_io_g5`` in FULL and ``clk_io_g4`` in HALF, and the reg switch always
 selects ``clk_reg``. When ``scan_mode`` is 1, every switch selects ``tclk``
-(SHIFT). In this document "mesh cycle", "io cycle" and "reg cycle" mean a cycle
+(SHIFT). With ``scan_mode`` at 1 from power-up and ``scan_en`` at 0, the IOC
+works as in FULL with every domain on ``tclk``, whether or not the mission
+clocks keep running, and the power-up reset counts ``tclk`` cycles. MODE is
+not written in scan mode. In this document "mesh cycle", "io cycle" and "reg cycle" mean a cycle
 of the clock that the domain's switch selects. Every port is sampled and
 driven on the rising edge of its domain's clock. The mesh ports belong to the
 mesh domain, the ``io_`` ports to the io domain and the ``reg_`` ports to the
