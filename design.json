@@ -98,8 +98,7 @@
       "+test=unaligned_write",
       "+test=io_reset",
       "+test=mesh_reg_reset",
-      "+test=mode_switch",
-      "+test=scan_clock"
+      "+test=mode_switch"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,7 +6,9 @@ BENCH_FILES  := model/ioc_ref.sv tb/tb_pkg.sv tb/tb_fabric.sv tb/tb_controller.s
 BENCH_DUT    := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard rtl/macros/*.v)) tb/kit_cells.v
 BENCH_PERIOD := 1.176
 
-# Each run is named by its plusargs joined with commas, as the sign-off names it
+# Each run is named by its plusargs joined with commas, as the sign-off names it.
+# The sign-off takes at most 12 runs from design.json, so scan_clock, the
+# thirteenth, runs here and in CI only.
 BENCH_RUNS := test=workload test=random,seed=1 test=merge_snoop test=snoop_latency test=alias \
               test=read_snoop test=producer_consumer test=multiline_read test=unaligned_write \
               test=io_reset test=mesh_reg_reset test=mode_switch test=scan_clock
