@@ -81,7 +81,37 @@ of each.
      - 0
      - 10,088 hold cells added
      - not recorded
+   * - ``ports`` (every data port buffered)
+     - ca175e2 (flow c7a79b5)
+     - routing, GDS, whole sign-off
+     - +15.9 (sign-off, SS)
+     - 0
+     - +0.002 (sign-off, SHIFT at FF)
+     - 0
+     - 231 (M7.W.2)
+     - 61,472; 7,490 hold cells
+     - 8,889 (sign-off)
+   * - ``ports-m7`` (supply stacks of two cut columns, M9 at 5.4 um)
+     - ca175e2 (flow a42cce5)
+     - routing, GDS, whole sign-off stopped before the timing audit
+     - +3.9 (sign-off, SS)
+     - 0
+     - -3.1 (sign-off, SHIFT at FF, 6 endpoints)
+     - 0
+     - 0
+     - 61,284; 7,672 hold cells
+     - not recorded
+   * - ``eco`` (hold and slew ECO on ``ports-m7``)
+     - ca175e2 (flow 3a555ef, run at a3e68ab)
+     - ECO, GDS, whole sign-off: SIGNOFF PASS
+     - +3.1 (sign-off, SS)
+     - 0
+     - +10.0 (sign-off, FULL at FF)
+     - 0 (incremental)
+     - 0
+     - 65,542; 10,471 hold cells
+     - 9,074 (sign-off)
 
-The last routed layout passed the sign-off's ``slack`` check (63 of 63 items)
-and failed one ``electrical`` item (port buffers), from a run of those checks
-alone. ``signoff.csv`` is not written yet, because no whole sign-off has run.
+The routed rows from ``ports`` on are recorded in ``first-signoff.rst``, with
+each sign-off miss, its cause and its fix. ``signoff.csv`` holds the main
+figures of the last whole run, written by ``signoff run --record``.
