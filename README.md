@@ -29,7 +29,7 @@ The RTL is frozen at commit ca175e2 ([RTL freeze](runs/rtl-freeze.rst)),
 with a die of 196.776 x 157.950 um and a core of 193.536 x 154.710 um, which
 the sign-off configuration holds as goals. The table gives each target
 against what has been measured, and the run that measured it. "Whole run"
-is the last whole sign-off, on the layout ``eco`` ([first whole
+is the last whole sign-off, on the layout `eco` ([first whole
 sign-off](runs/first-signoff.rst)).
 
 | target | specification | measured | run |
