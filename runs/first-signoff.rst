@@ -247,3 +247,7 @@ The mutants that survived the whole runs, and what was done:
      - the order between the two readers changes only latency, which no
        specified bound reaches
      - left, as a known weakness of the testbench
+
+A fourth whole run, on commit 0d10a2e with the new testbench and the same
+layout, gave ``SIGNOFF PASS`` again (28 checks, 95 minutes at ``-j 10``), and
+wrote the same 16 figures to ``signoff.csv``.

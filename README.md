@@ -21,9 +21,8 @@ TT and FF, on the layout `eco` (commit a3e68ab, the frozen RTL): placed,
 clock-tree built, routed with no router marker, mended by an ECO for hold and
 slew, and merged to GDS. Its figures are in [runs/signoff.csv](runs/signoff.csv).
 The testbench changed after that run (the `scan_clock` run, and models that
-follow `tclk` in scan mode). The sign-off's `design`, `bench`, `coverage`,
-`mutants` and `gatesim` checks were run again on the new testbench and
-passed; the whole sign-off has not been run again since.
+follow `tclk` in scan mode). A second whole run on commit 0d10a2e, with that
+testbench, gave SIGNOFF PASS again with the same recorded figures.
 
 The RTL is frozen at commit ca175e2 ([RTL freeze](runs/rtl-freeze.rst)),
 with a die of 196.776 x 157.950 um and a core of 193.536 x 154.710 um, which
