@@ -89,3 +89,9 @@ min = 1000
 [[goal]]
 figure = "bench_outbound_lines_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 56% starting utilization at 1.25:1 from the measured
+# cell and macro area, a die of 196.776 x 157.950 um
+[[goal]]
+figure = "die_area_um2"
+max = 31081
