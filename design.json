@@ -81,7 +81,7 @@
       "tb/tb_fabric.sv",
       "tb/tb_controller.sv",
       "tb/tb_registers.sv",
-      "tb/ioc_tb.sv"
+      "tb/tb_clocks.sv", "tb/ioc_tb.sv"
     ],
     "inc": [],
     "data": [],

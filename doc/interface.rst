@@ -808,7 +808,8 @@ is 0 during an io reset, no credit is returned during a mesh reset and
 ``reg_ack`` is 0 during a register reset. The clock switches keep running
 through every reset. After power-up all three resets must be asserted together
 for at least 8 cycles of each selected clock, and the switches then select
-FULL.
+FULL. After a mesh reset every mesh output reads 0 until its channel sends
+its first message.
 
 .. list-table::
    :header-rows: 1

@@ -177,8 +177,9 @@ Merge loop
 The line store is one 512-bit line per tracker index, in two 64x256 macros
 that share their address. Its single port serves, in this order: the snoop
 read, the write holding register, and one line read. A line read that has
-waited a cycle behind the holding register gets the next cycle, because fills
-can keep the holding register busy at line rate.
+waited a cycle behind the holding register gets the next cycle
+(``read_turn``), because fills can keep the holding register busy at line
+rate.
 
 1. The line read is issued (merge, writeback or served read).
 2. The macro output is registered. A write held for the same index is newer,
@@ -198,6 +199,51 @@ merge to the same line forwards from the holding register. A partial write
 whose fill arrives before the write reaches the head of the commit queue
 costs such a merge, and one that is waiting at the head when its fill arrives
 costs none.
+
+Line store port
+~~~~~~~~~~~~~~~
+
+The holding register takes a merge result or a fill (RdOwn data, merged with
+the write at the commit head when that write is for the same line). The line
+reads come from the tracker, one at a time, in this order: the merge at the
+commit head, then a writeback, then a read served from an owned line. Snoop
+reads never wait. At most four snoops are in the IOC, because the snoop
+credit returns with the response, so at most four snoop reads come in a row
+and the next one comes at least three cycles after the fourth.
+
++----------------------+----------------------------+------------------------------------------+
+| user of the port     | waits for                  | worst wait at the port                   |
++======================+============================+==========================================+
+| snoop read (stage 3) | nothing                    | none                                     |
++----------------------+----------------------------+------------------------------------------+
+| held write (merge    | snoop reads and a line     | 6 cycles: a line read's turn, four snoop |
+| result or fill)      | read's turn                | reads, then a second line read's turn    |
+|                      |                            | after a served read or a writeback that  |
+|                      |                            | left at once                             |
++----------------------+----------------------------+------------------------------------------+
+| fill into the        | the held write leaving, a  | 13 cycles: a held write (6), the cycle   |
+| holding register     | merge result being loaded  | in which a merge result is loaded, and   |
+|                      |                            | that result as a held write (6)          |
++----------------------+----------------------------+------------------------------------------+
+| line read (merge,    | the line read ahead of it, | 5 cycles: one cycle behind the held      |
+| writeback or served  | snoop reads, the held      | write and four snoop reads. The line     |
+| read)                | write                      | read ahead holds the port until its      |
+|                      |                            | merge result is held, its WbData is sent |
+|                      |                            | or its served line is passed on          |
++----------------------+----------------------------+------------------------------------------+
+| writeback or served  | every merge that is ready  | as long as merges come. A stream of      |
+| read, in the tracker | at the commit head         | partial writes to owned lines delays a   |
+|                      |                            | writeback by about four cycles a write   |
++----------------------+----------------------------+------------------------------------------+
+
+Once the line read ahead of it is done, a merge's line read therefore waits
+at most five cycles at the port, and a writeback's too when no merge is
+ready, however many fills arrive. With no snoop in the IOC the wait is at
+most one cycle. The testbench checks this through the ports in its ``alias``
+run. The RdOwn data of 40 lines follows, cycle by cycle, the data that makes
+a 17th line owned, and the line owned longest must have its WbData on
+``mesh_wdat`` within 16 mesh cycles of that data. The RTL takes 8 cycles.
+Without ``read_turn`` the writeback waits for the last fill and takes 46.
 
 Snoop pipeline
 --------------

@@ -2,7 +2,7 @@
 
 BENCH_DIR    := build/tb/bench
 BENCH_TOP    := ioc_tb
-BENCH_FILES  := model/ioc_ref.sv tb/tb_pkg.sv tb/tb_fabric.sv tb/tb_controller.sv tb/tb_registers.sv tb/ioc_tb.sv
+BENCH_FILES  := model/ioc_ref.sv tb/tb_pkg.sv tb/tb_fabric.sv tb/tb_controller.sv tb/tb_registers.sv tb/tb_clocks.sv tb/ioc_tb.sv
 BENCH_DUT    := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard rtl/macros/*.v)) tb/kit_cells.v
 BENCH_PERIOD := 1.176
 

@@ -29,46 +29,17 @@ module ioc_tb;
 
   localparam be_t FULL = '1;
 
-  // clocks
-  real  mesh_period = 1.176;
-  logic clk_mesh = 0;
-  logic clk_mesh_half = 0;
-  logic clk_io_g5 = 0;
-  logic clk_io_g4 = 0;
-  logic clk_reg = 0;
-  logic tclk = 0;
+  // Mesh cycles from the RdOwn data that makes a 17th line owned to the WbData of the line owned
+  // longest, while fills arrive every cycle. The RTL takes 8, because the writeback's line read
+  // gets the line store one cycle after the write register has held it.
+  localparam int FILL_STREAM_WRITEBACK = 16;
 
-  // The mesh period comes from the run's plusargs, so its delay is not a constant
-  /* verilator lint_off ZERODLY */
-  initial begin
-    if (!$value$plusargs("period_ns=%f", mesh_period)) mesh_period = 1.176;
-    forever #(mesh_period / 2.0) clk_mesh = ~clk_mesh;
-  end
-  /* verilator lint_on ZERODLY */
+  // clocks and resets
+  logic clk_mesh, clk_mesh_half, clk_io_g5, clk_io_g4, clk_reg, tclk;
+  logic rst_mesh_n, rst_io_n, rst_reg_n;
 
-  // Divide the half-rate mesh clock from the full one, so that their rising edges line up
-  always @(posedge clk_mesh) clk_mesh_half <= ~clk_mesh_half;
+  tb_clocks clocks (.*);
 
-  initial begin
-    #0.137;
-    forever #0.5 clk_io_g5 = ~clk_io_g5;
-  end
-
-  initial begin
-    #0.137;
-    forever #1.0 clk_io_g4 = ~clk_io_g4;
-  end
-
-  initial begin
-    #0.411;
-    forever #5.0 clk_reg = ~clk_reg;
-  end
-
-  initial forever #5.0 tclk = ~tclk;
-
-  logic rst_mesh_n = 0;
-  logic rst_io_n = 0;
-  logic rst_reg_n = 0;
   logic scan_mode = 0;
   logic scan_en = 0;
   logic [15:0] scan_in = 0;
@@ -413,14 +384,13 @@ module ioc_tb;
 
   task automatic power_up();
     bit [31:0] data;
-    rst_mesh_n = 0;
-    rst_io_n = 0;
-    rst_reg_n = 0;
-    #120;
-    rst_mesh_n = 1;
-    rst_io_n = 1;
-    rst_reg_n = 1;
+    clocks.power_up(12);
     #60;
+
+    // The mesh output registers clear on a mesh reset, so every payload is zero before its first message
+    if ({mesh_req_opcode, mesh_req_addr, mesh_req_tag, mesh_rsp_opcode, mesh_rsp_id,
+         mesh_wdat_opcode, mesh_wdat_data, mesh_wdat_poison, mesh_wdat_id} !== '0)
+      error("mesh output payload not zero after the power-up reset");
     reg_read(PARAM, data);
     depth = data[6:0];
     note($sformatf("power-up done, TRACKER_DEPTH %0d", depth));
@@ -772,6 +742,14 @@ module ioc_tb;
 
   // Aliases and owned-line writebacks
 
+  // Own 16 lines by partial writes, up to the cap, and give the last merge time to finish
+  task automatic own_sixteen(line_t first);
+    for (int i = 0; i < 16; i++) write_partial(first + i, chance(25));
+    wait_taken(2000, "alias: 16 owned lines");
+    for (int n = 0; !fabric.owns(first + 15) && n < 2000; n++) wait_mesh(1);
+    wait_mesh(16);
+  endtask
+
   task automatic test_alias();
     line_t line = 40'h0050_0400;
     line_t alias_line = line + 40'h1000;
@@ -867,10 +845,7 @@ module ioc_tb;
 
       for (int i = 0; i < low; i++) fabric.latency_line[page + i] = 400;
       controller.read({page, 6'd0}, 64 * low);
-      for (int i = 0; i < 16; i++) write_partial(owned + i, chance(25));
-      wait_taken(2000, "alias: 16 owned lines");
-      for (int n = 0; !fabric.owns(owned + 15) && n < 2000; n++) wait_mesh(1);
-      wait_mesh(16);
+      own_sixteen(owned);
 
       fills = fabric.rdat_sent;
       write_partial(owned + 16);
@@ -884,6 +859,35 @@ module ioc_tb;
       wait_done(3000, "alias: writeback against a snoop");
     end
     fabric.cpu_latency = 4;
+
+    // The RdOwn data of 40 more lines follows the 17th owned line's data cycle by cycle, so that
+    // fills hold the line store's write register busy while the writeback waits for its read.
+    note("alias: writeback over the cap under a stream of fills");
+    begin
+      line_t  owned = other + 40'h4000;
+      line_t  stream = other + 40'h4100;
+      longint start;
+      int     fills, waited;
+      reg_write(CTRL, 1);
+      wait_quiesced("alias: write back the owned lines");
+      unquiesce();
+      own_sixteen(owned);
+
+      fills = fabric.rdat_sent;
+      write_partial(owned + 16);
+      for (int i = 0; i < 40; i++) write_partial(stream + i);
+      for (int n = 0; fabric.rdat_sent == fills && n < 2000; n++) wait_mesh(1);
+      start = fabric.cycle;
+      if (!fabric.owns(owned)) error("alias: the line owned longest left before the 17th line's data");
+      while (fabric.owns(owned) && fabric.cycle < start + 200) wait_mesh(1);
+      waited = int'(fabric.cycle - start);
+      note($sformatf("alias: line owned longest written back %0d mesh cycles after the 17th line's data, %0d fills since",
+                     waited, fabric.rdat_sent - fills));
+      if (waited > FILL_STREAM_WRITEBACK)
+        error($sformatf("alias: writeback over the cap took %0d mesh cycles under a stream of fills, limit %0d",
+                        waited, FILL_STREAM_WRITEBACK));
+      wait_settled(4000, "alias: stream of fills");
+    end
 
     note("alias: idle writeback");
     wait_mesh(512 + 100);
@@ -1114,10 +1118,10 @@ module ioc_tb;
       controller.pause = 1;
       wait_io(hold);
 
-      rst_io_n = 0;
+      clocks.rst_io_n = 0;
       drop_completions();
       wait_io(20);
-      rst_io_n = 1;
+      clocks.rst_io_n = 1;
       // first request after the reset, with the tag of a dropped read
       controller.read_with_tag({base + 200, 6'd4}, 70, 10'd41, 16'h00aa);
       for (int i = 0; i < 8; i++) write_partial(base + i);
@@ -1144,10 +1148,10 @@ module ioc_tb;
       for (int n = 0; fabric.rdat_sent - fills < lines && n < 2000; n++) wait_mesh(1);
       wait_mesh(20);
 
-      rst_io_n = 0;
+      clocks.rst_io_n = 0;
       drop_completions();
       wait_io(20);
-      rst_io_n = 1;
+      clocks.rst_io_n = 1;
       for (closed_cycles = 0; io_in_ready !== 1'b1 && closed_cycles <= 64; closed_cycles++) wait_io(1);
       if (closed_cycles > 64) error("io reset: io_in_ready still 0 64 io cycles after the reset ended");
       controller.ready_pct = 100;
@@ -1160,9 +1164,9 @@ module ioc_tb;
 
     note("io reset: while quiesced");
     quiesce("io reset");
-    rst_io_n = 0;
+    clocks.rst_io_n = 0;
     wait_io(20);
-    rst_io_n = 1;
+    clocks.rst_io_n = 1;
     wait_io(40);
     expect_errors(0, "io reset while quiesced");
     unquiesce();
@@ -1195,10 +1199,10 @@ module ioc_tb;
       controller.pause = 1;
       wait_mesh(hold);
 
-      rst_mesh_n = 0;
+      clocks.rst_mesh_n = 0;
       drop_completions();
       wait_mesh(24);
-      rst_mesh_n = 1;
+      clocks.rst_mesh_n = 1;
       // first requests after the reset
       controller.read({base + 64, 6'd0}, 256);
       write_partial(base + 2);
@@ -1222,11 +1226,11 @@ module ioc_tb;
       endcase
     wait_mesh(150);
     @(negedge clk_reg);
-    rst_reg_n = 0;
+    clocks.rst_reg_n = 0;
     beats_at_reset = controller.beats_done;
     snoops_at_reset = snoops_answered();
     repeat (10) @(negedge clk_reg);
-    rst_reg_n = 1;
+    clocks.rst_reg_n = 1;
     writes_after = controller.writes_taken;
     beats_after = controller.beats_done;
     snoops_after = snoops_answered();
@@ -1375,9 +1379,9 @@ module ioc_tb;
     wait_mesh(100);
     check_counters = 0;
     @(negedge clk_reg);
-    rst_reg_n = 0;
+    clocks.rst_reg_n = 0;
     repeat (10) @(negedge clk_reg);
-    rst_reg_n = 1;
+    clocks.rst_reg_n = 1;
     expect_reg(MODE, 32'h1, 1, "MODE after a register reset in HALF");
     expect_reg(STATUS, 32'h6, 32'h6, "MODE_STATUS after a register reset in HALF");
     expect_reg(CTRL, 32'h1, 0, "CTRL after a register reset in HALF");
@@ -1442,7 +1446,7 @@ module ioc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed ^ name_seed(test_name));
-    note($sformatf("test %s, seed %0d, mesh period %0.3f ns", test_name, seed, mesh_period));
+    note($sformatf("test %s, seed %0d, mesh period %0.3f ns", test_name, seed, clocks.mesh_period));
 
     // Set scan_mode ahead of the power-up reset and hold it, because it is a static input
     scan_mode = test_name == "scan_clock";

@@ -8,11 +8,12 @@ module scan_shift_tb;
   localparam int PATTERN_BITS = 300;
   localparam int MAX_LENGTH = 4096;
 
-  logic        tclk = 0;
+  logic        tclk;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
-  always #5.0 tclk = ~tclk;
+  tb_clocks clocks (.tclk(tclk), .clk_mesh(), .clk_mesh_half(), .clk_io_g5(), .clk_io_g4(), .clk_reg(),
+                    .rst_mesh_n(), .rst_io_n(), .rst_reg_n());
 
   ioc dut (
     .clk_mesh         (1'b0),

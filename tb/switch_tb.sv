@@ -21,6 +21,7 @@ module switch_tb;
 
   // opcodes
   localparam bit [2:0] OP_RDCUR      = 3'd1;
+  localparam bit [2:0] OP_RDOWN      = 3'd2;
   localparam bit [2:0] OP_INVOWN     = 3'd3;
   localparam bit [1:0] OP_SNPINV     = 2'd1;
   localparam bit [1:0] OP_RSPI       = 2'd1;
@@ -39,6 +40,13 @@ module switch_tb;
   localparam bit [39:0] LINE_BASE = 40'h00_4000_0000;
   localparam int        LINE_WINDOW = 4096;
 
+  // Partial writes go to a pool of lines outside the window, which the IOC owns across each
+  // quiesce point and the home snoops after each switch. Their low 12 bits differ, so that no
+  // two pool lines alias each other.
+  localparam bit [39:0] POOL_BASE = 40'h00_4800_0000;
+  localparam int        POOL_LINES = 8;
+  localparam int        SNPDATA_LIMIT = 6;
+
   typedef bit [39:0]  line_t;
   typedef bit [511:0] data_t;
 
@@ -53,6 +61,12 @@ module switch_tb;
     data_t data;
     int    serial;
   } write_t;
+
+  typedef struct {
+    data_t     data;
+    bit [63:0] be;
+    bit        ep;
+  } partial_t;
 
   typedef struct {
     bit [9:0]  tag;
@@ -74,43 +88,20 @@ module switch_tb;
     bit [7:0] id;
   } snoop_t;
 
-  // ---------------------------------------------------------------------
-  // clocks
+  typedef bit [3:0] poison_t;
 
-  logic clk_mesh = 0;
-  logic clk_mesh_half = 0;
-  logic clk_io_g5 = 0;
-  logic clk_io_g4 = 0;
-  logic clk_reg = 0;
-  logic tclk = 0;
+  // ---------------------------------------------------------------------
+  // clocks and resets
+
+  logic clk_mesh, clk_mesh_half, clk_io_g5, clk_io_g4, clk_reg, tclk;
+  logic rst_mesh_n, rst_io_n, rst_reg_n;
   bit   half;
 
-  always #0.588 clk_mesh = ~clk_mesh;
-
-  // Divide the half-rate mesh clock from the full one, so that their rising edges line up
-  always @(posedge clk_mesh) clk_mesh_half <= ~clk_mesh_half;
-
-  initial begin
-    #0.137;
-    forever #0.5 clk_io_g5 = ~clk_io_g5;
-  end
-
-  initial begin
-    #0.137;
-    forever #1.0 clk_io_g4 = ~clk_io_g4;
-  end
-
-  initial begin
-    #0.411;
-    forever #5.0 clk_reg = ~clk_reg;
-  end
-
-  always #5.0 tclk = ~tclk;
+  tb_clocks clocks (.*);
 
   // ---------------------------------------------------------------------
   // design
 
-  logic         rst_mesh_n, rst_io_n, rst_reg_n;
   logic         io_in_valid = 0;
   logic [127:0] io_in_hdr = 0;
   logic [511:0] io_in_data = 0;
@@ -284,6 +275,8 @@ module switch_tb;
   int       write_serial;
   int       writes_taken, reads_taken, reads_done;
   bit [9:0] next_tag;
+  partial_t pool_writes[POOL_LINES][$];
+  int       partial_taken, partial_landed;
 
   function automatic data_t write_data(int serial);
     data_t data;
@@ -326,10 +319,66 @@ module switch_tb;
     send_queue.push_back(request);
   endfunction
 
+  function automatic line_t pool_line(int index);
+    return POOL_BASE + 40'h101 * index;
+  endfunction
+
+  function automatic int pool_index(line_t line);
+    for (int i = 0; i < POOL_LINES; i++)
+      if (pool_line(i) == line) return i;
+    return -1;
+  endfunction
+
+  // Pick each chunk's enables as none, all or random, so that writes both set and clear poison
+  function automatic bit [63:0] partial_enables();
+    bit [63:0] be;
+    for (int c = 0; c < 4; c++)
+      case ($urandom_range(0, 3))
+        0:       be[16 * c +: 16] = 16'h0000;
+        3:       be[16 * c +: 16] = 16'($urandom);
+        default: be[16 * c +: 16] = 16'hffff;
+      endcase
+    if (be == '1) be[0] = 1'b0;
+    if (be == '0) be[5] = 1'b1;
+    return be;
+  endfunction
+
+  // Address bits 5 to 0 carry the pool index, which the IOC must ignore
+  function automatic void write_partial(int index, bit ep);
+    request_t request;
+    request.header = '0;
+    request.header[1:0]   = 2'd0;
+    request.header[2]     = ep;
+    request.header[12:3]  = 10'(write_serial);
+    request.header[28:13] = 16'h0100;
+    request.header[74:29] = {pool_line(index), 6'(index)};
+    for (int word = 0; word < 16; word++) request.data[32 * word +: 32] = $urandom;
+    request.be = partial_enables();
+    write_serial++;
+    send_queue.push_back(request);
+  endfunction
+
+  // Lay a partial write over a line by the interface's poison rule
+  function automatic void merge(inout data_t data, inout poison_t poison, input partial_t write);
+    for (int k = 0; k < 64; k++)
+      if (write.be[k]) data[8 * k +: 8] = write.data[8 * k +: 8];
+    for (int c = 0; c < 4; c++) begin
+      if (write.ep && write.be[16 * c +: 16] != 16'h0000) poison[c] = 1'b1;
+      else if (!write.ep && write.be[16 * c +: 16] == 16'hffff) poison[c] = 1'b0;
+    end
+  endfunction
+
   // Record a request in the cycle that the IOC takes it
   function automatic void accept(request_t request);
     line_t line = request.header[74:35];
-    if (request.header[1:0] == 2'd0) begin
+    if (request.header[1:0] == 2'd0 && request.be != '1) begin
+      partial_t write;
+      write.data = request.data;
+      write.be   = request.be;
+      write.ep   = request.header[2];
+      pool_writes[pool_index(line)].push_back(write);
+      partial_taken++;
+    end else if (request.header[1:0] == 2'd0) begin
       write_t write;
       write.line   = line;
       write.data   = request.data;
@@ -400,6 +449,16 @@ module switch_tb;
   int       line_grant[line_t];
   line_t    snooped[int];
   data_t    memory[line_t];
+  poison_t  memory_poison[line_t];
+  bit       own_grant[int];
+  snoop_t   pool_snoops[$];
+  bit       snoop_wanted[POOL_LINES];
+  longint   snoop_sent[int];
+  int       own_grants, pool_snoops_sent, pool_received, poisoned_received, snpdata_longest;
+  longint   last_own_grant;
+  bit       quiescing;
+  int       quiesce_writebacks, poisoned_writebacks;
+  int       snpdata_limit = SNPDATA_LIMIT;
   bit       tag_busy[64];
   int       next_id;
   int       grants_given;
@@ -407,6 +466,58 @@ module switch_tb;
 
   function automatic data_t home_data(line_t line);
     return memory.exists(line) ? memory[line] : initial_data(line);
+  endfunction
+
+  // Odd pool lines start with poison at the home, so that RdOwn data brings some in
+  function automatic poison_t home_poison(line_t line);
+    return memory_poison.exists(line) ? memory_poison[line] : (line[0] ? 4'b0101 : 4'b0000);
+  endfunction
+
+  // The line as the IOC holds it once every outstanding partial write has merged
+  function automatic void pool_expected(int index, output data_t data, output poison_t poison);
+    data = home_data(pool_line(index));
+    poison = home_poison(pool_line(index));
+    for (int k = 0; k < pool_writes[index].size(); k++) merge(data, poison, pool_writes[index][k]);
+  endfunction
+
+  function automatic int pool_outstanding();
+    int count = 0;
+    for (int i = 0; i < POOL_LINES; i++) count += pool_writes[i].size();
+    return count;
+  endfunction
+
+  // A pool line reaches the home: the home's copy with the oldest outstanding partial writes
+  // merged, at least one of them
+  function automatic void pool_arrives(line_t line, data_t data, poison_t poison, string how);
+    int      index = pool_index(line);
+    data_t   want;
+    poison_t want_poison;
+    int      merged, data_merged;
+    pool_received++;
+    if (index < 0) begin
+      fail($sformatf("%s of line %h, which is not a pool line", how, line));
+      return;
+    end
+    want = home_data(line);
+    want_poison = home_poison(line);
+    for (int k = 0; k < pool_writes[index].size(); k++) begin
+      merge(want, want_poison, pool_writes[index][k]);
+      if (want == data && data_merged == 0) data_merged = k + 1;
+      if (want == data && want_poison == poison) begin
+        merged = k + 1;
+        break;
+      end
+    end
+    if (merged == 0 && data_merged != 0)
+      fail($sformatf("%s of line %h carries poison %b, expected %b", how, line, poison, want_poison));
+    else if (merged == 0)
+      fail($sformatf("%s of line %h matches none of its %0d outstanding partial writes",
+                     how, line, pool_writes[index].size()));
+    for (int k = 0; k < merged; k++) void'(pool_writes[index].pop_front());
+    partial_landed += merged;
+    memory[line] = data;
+    memory_poison[line] = poison;
+    if (poison != 4'h0) poisoned_received++;
   endfunction
 
   // Keep a write id out of use while its grant is open or a snoop for it is unanswered
@@ -447,7 +558,7 @@ module switch_tb;
     answer.line    = line;
     answer.tag     = tag;
     if (opcode == OP_INVOWN) cmp_queue.push_back(answer);
-    else if (opcode == OP_RDCUR) rdat_queue.push_back(answer);
+    else if (opcode == OP_RDCUR || opcode == OP_RDOWN) rdat_queue.push_back(answer);
     else fail($sformatf("request opcode %0d for line %h", opcode, line));
   endfunction
 
@@ -480,12 +591,29 @@ module switch_tb;
   endfunction
 
   function automatic void take_data(bit [1:0] opcode, bit [7:0] id, data_t data, bit [3:0] poison);
-    if (poison != 4'h0) fail($sformatf("write data with write id %0d carries poison %b", id, poison));
+    if (poison != 4'h0 && !own_grant.exists(id)) fail($sformatf("write data with write id %0d carries poison %b", id, poison));
     if (!grants.exists(id)) begin
       fail($sformatf("write data %0d with write id %0d, which has no open grant", opcode, id));
       return;
     end
-    if (opcode == OP_WBDATA) line_arrives(grants[id], data, "WbData");
+    if (own_grant.exists(id)) begin
+      if (opcode == OP_SNPDATA && snoop_sent.exists(id)) begin
+        int latency = int'(cycle - snoop_sent[id]);
+        if (latency > snpdata_longest) snpdata_longest = latency;
+        if (latency > snpdata_limit)
+          fail($sformatf("SnpData for line %h left %0d mesh cycles after its snoop", grants[id], latency));
+      end
+      if (opcode == OP_WBDATA && quiescing) begin
+        quiesce_writebacks++;
+        if (poison != 4'h0) poisoned_writebacks++;
+      end
+      if (opcode == OP_WBDATA || opcode == OP_SNPDATA)
+        pool_arrives(grants[id], data, poison, opcode == OP_WBDATA ? "WbData" : "SnpData");
+      else fail($sformatf("write data opcode %0d", opcode));
+      own_grant.delete(id);
+      snoop_sent.delete(id);
+    end
+    else if (opcode == OP_WBDATA) line_arrives(grants[id], data, "WbData");
     else if (opcode == OP_SNPDATA) line_arrives(grants[id], data, "SnpData");
     else fail($sformatf("write data opcode %0d", opcode));
     line_grant.delete(grants[id]);
@@ -537,21 +665,18 @@ module switch_tb;
       end
     end
 
-    // Send a snoop only while its grant is open, because the home recalls nothing else
+    // Send a snoop only while its grant is open, because the home recalls nothing else. Snoops
+    // of owned pool lines take the cycles that the grant snoops leave free.
     mesh_snp_valid = 0;
-    while (snp_queue.size() != 0 && !grants.exists(snp_queue[0].id)) begin
-      snooped.delete(snp_queue[0].id);
-      void'(snp_queue.pop_front());
-      snoops_dropped++;
-    end
-    if (!quiet && snp_queue.size() != 0 && snp_queue[0].deliver <= cycle && stop_credits[SNP] > 0) begin
-      snoop_t snoop = snp_queue.pop_front();
-      stop_credits[SNP]--;
-      mesh_snp_valid  = 1;
-      mesh_snp_opcode = OP_SNPINV;
-      mesh_snp_addr   = snoop.line;
-      mesh_snp_id     = snoop.id;
-      snoops_sent++;
+    while (snp_queue.size() != 0 && !grants.exists(snp_queue[0].id)) drop_snoop(snp_queue.pop_front());
+    while (pool_snoops.size() != 0 && !grants.exists(pool_snoops[0].id)) drop_snoop(pool_snoops.pop_front());
+    if (!quiet && stop_credits[SNP] > 0) begin
+      if (snp_queue.size() != 0 && snp_queue[0].deliver <= cycle) send_snoop(snp_queue.pop_front());
+      else if (pool_snoops.size() != 0 && pool_snoops[0].deliver <= cycle) begin
+        snoop_sent[pool_snoops[0].id] = cycle;
+        pool_snoops_sent++;
+        send_snoop(pool_snoops.pop_front());
+      end
     end
 
     mesh_rdat_valid = 0;
@@ -564,6 +689,28 @@ module switch_tb;
       mesh_rdat_tag    = answer.tag;
       mesh_rdat_id     = 8'd0;
       tag_busy[answer.tag] = 0;
+
+      // RdOwn data is the grant of a pool line, snooped later when the traffic asks for it
+      if (answer.opcode == OP_RDOWN) begin
+        int id = new_write_id();
+        int index = pool_index(answer.line);
+        mesh_rdat_poison = home_poison(answer.line);
+        mesh_rdat_id     = 8'(id);
+        grants[id] = answer.line;
+        line_grant[answer.line] = id;
+        own_grant[id] = 1;
+        own_grants++;
+        last_own_grant = cycle;
+        if (index >= 0 && snoop_wanted[index]) begin
+          snoop_t snoop;
+          snoop.deliver = cycle + 8 + own_grants * 7 % 24;
+          snoop.line    = answer.line;
+          snoop.id      = 8'(id);
+          snooped[id]   = answer.line;
+          pool_snoops.push_back(snoop);
+          snoop_wanted[index] = 0;
+        end
+      end
     end
 
     // look at what the IOC drives in this cycle
@@ -595,6 +742,20 @@ module switch_tb;
     for (int ch = 0; ch < 3; ch++) ioc_credits[ch] += give[ch];
   endtask
 
+  function automatic void drop_snoop(snoop_t snoop);
+    snooped.delete(snoop.id);
+    snoops_dropped++;
+  endfunction
+
+  function automatic void send_snoop(snoop_t snoop);
+    stop_credits[SNP]--;
+    mesh_snp_valid  = 1;
+    mesh_snp_opcode = OP_SNPINV;
+    mesh_snp_addr   = snoop.line;
+    mesh_snp_id     = snoop.id;
+    snoops_sent++;
+  endfunction
+
   function automatic void spend(int ch);
     owed[ch]++;
     if (ioc_credits[ch] == 0) fail($sformatf("message on output channel %0d without a credit", ch));
@@ -611,8 +772,8 @@ module switch_tb;
   endfunction
 
   function automatic bit fabric_idle();
-    return snp_queue.size() == 0 && snooped.num() == 0 && cmp_queue.size() == 0 && rdat_queue.size() == 0 &&
-           grants.num() == 0;
+    return snp_queue.size() == 0 && pool_snoops.size() == 0 && snooped.num() == 0 && cmp_queue.size() == 0 &&
+           rdat_queue.size() == 0 && grants.num() == 0;
   endfunction
 
   // ---------------------------------------------------------------------
@@ -681,6 +842,8 @@ module switch_tb;
   // traffic and switching
 
   int line_next;
+  int quiesce_points, owned_at_quiesce, poisoned_at_quiesce, forward_before;
+  int owned_min = POOL_LINES, poisoned_min = POOL_LINES;
 
   // Queue a burst of full-line writes, then reads of a quarter of its lines and of two lines
   // written before the last switch. Reads wait for the earlier writes, so a finer mix runs slower.
@@ -695,10 +858,26 @@ module switch_tb;
     read_line(LINE_BASE + (first + LINE_WINDOW - 2) % LINE_WINDOW);
   endtask
 
+  // Write every pool line, and have the home snoop half of them once it has granted them.
+  // The other half stay owned up to the next quiesce point.
+  function automatic void own_pool(int phase);
+    for (int i = 0; i < POOL_LINES; i++) begin
+      snoop_wanted[i] = (i + phase) % 2 == 0;
+      write_partial(i, (i + phase) % 3 == 0);
+    end
+  endfunction
+
+  // Write the kept lines again behind the burst, so that none is written back for age before
+  // the quiesce point, and poison half of them
+  function automatic void touch_pool(int phase);
+    for (int i = 0; i < POOL_LINES; i++)
+      if ((i + phase) % 2 != 0) write_partial(i, (i + phase) % 4 == 1);
+  endfunction
+
   task automatic wait_drained(string place, int limit);
     for (int n = 0; n < limit; n++) begin
       if (send_queue.size() == 0 && !current_valid && expected_reads.size() == 0 && expected_writes.size() == 0 &&
-          fabric_idle())
+          pool_outstanding() == 0 && fabric_idle())
         return;
       wait_mesh(1);
     end
@@ -706,24 +885,76 @@ module switch_tb;
                    place, limit, expected_writes.size(), expected_reads.size()));
   endtask
 
+  // The home's pool snoops answered, and pool lines owned, one of them poisoned, with no RdOwn
+  // data for 64 mesh cycles, so that a line written back at once is not counted
+  function automatic bit pool_ready();
+    int owned, poisoned;
+    for (int i = 0; i < POOL_LINES; i++)
+      if (snoop_wanted[i]) return 0;
+    if (pool_snoops.size() != 0 || cycle < last_own_grant + 64) return 0;
+    foreach (grants[id])
+      if (own_grant.exists(id)) begin
+        data_t   data;
+        poison_t poison;
+        if (snooped.exists(id)) return 0;
+        pool_expected(pool_index(grants[id]), data, poison);
+        owned++;
+        if (poison != 4'h0) poisoned++;
+      end
+    return owned != 0 && poisoned != 0;
+  endfunction
+
+  // Requests left from the last burst are taken after the switch, ahead of the pool writes, so
+  // the pool may take a while
+  task automatic wait_pool(string place, int limit);
+    for (int n = 0; n < limit; n++) begin
+      if (pool_ready()) return;
+      wait_mesh(1);
+    end
+    fail($sformatf("%s: no poisoned pool line owned after %0d mesh cycles", place, limit));
+  endtask
+
   task automatic switch_to(bit target, string place);
     bit [31:0] status;
     bit [31:0] error_bits;
     int        polls;
+    int        owned, poisoned;
+
+    // count the pool lines that the IOC owns as the quiesce starts
+    foreach (grants[id])
+      if (own_grant.exists(id)) begin
+        data_t   data;
+        poison_t poison;
+        owned++;
+        pool_expected(pool_index(grants[id]), data, poison);
+        if (poison != 4'h0) poisoned++;
+      end
+    quiesce_points++;
+    owned_at_quiesce += owned;
+    poisoned_at_quiesce += poisoned;
+    if (owned < owned_min) owned_min = owned;
+    if (poisoned < poisoned_min) poisoned_min = poisoned;
+    if (forward_count == forward_before)
+      fail($sformatf("%s: no snoop hit an owned line since the last switch", place));
+    forward_before = forward_count;
 
     // quiesce, then wait for the fabric's own snoops to be answered and QUIESCED to hold
+    quiescing = 1;
     reg_write(CTRL, 1);
     snoops_on = 0;
     for (polls = 0; polls < 400; polls++) begin
       reg_read(STATUS, status);
-      if (status[0] && snp_queue.size() == 0 && snooped.num() == 0) begin
+      if (status[0] && snp_queue.size() == 0 && pool_snoops.size() == 0 && snooped.num() == 0) begin
         reg_read(STATUS, status);
         if (status[0]) break;
       end
     end
     if (!status[0]) fail($sformatf("%s: QUIESCED not set after %0d polls", place, polls));
+    quiescing = 0;
     if (expected_writes.size() != 0)
       fail($sformatf("%s: QUIESCED with %0d accepted writes not at the home", place, expected_writes.size()));
+    if (pool_outstanding() != 0)
+      fail($sformatf("%s: QUIESCED with %0d partial writes not at the home", place, pool_outstanding()));
     if (!fabric_idle()) fail($sformatf("%s: QUIESCED while the fabric still waits for the IOC", place));
 
     // switch with the mesh stop silent
@@ -757,36 +988,37 @@ module switch_tb;
     realtime started;
 
     void'($value$plusargs("round_trips=%d", round_trips));
+    void'($value$plusargs("snpdata_limit=%d", snpdata_limit));
     $display("switch: %0d round trips FULL to HALF and back", round_trips);
 
-    // Hold all three resets for ten cycles of clk_reg. They fall after the start, so that the
-    // asynchronous resets see an edge.
-    #0.050;
-    rst_mesh_n = 0;
-    rst_io_n = 0;
-    rst_reg_n = 0;
-    #100;
-    rst_mesh_n = 1;
-    rst_io_n = 1;
-    rst_reg_n = 1;
+    clocks.power_up(10);
     #60;
     measuring = 1;
     snoops_on = 1;
     started = $realtime;
 
+    own_pool(0);
     traffic(96);
+    touch_pool(0);
     wait_mesh(150);
+    wait_pool("start", 3000);
     for (int trip = 1; trip <= round_trips; trip++) begin
       switch_to(1, $sformatf("round trip %0d to HALF", trip));
+      own_pool(2 * trip - 1);
       traffic(48 + trip % 5 * 8);
+      touch_pool(2 * trip - 1);
       wait_mesh(60 + trip % 7 * 20);
+      wait_pool($sformatf("round trip %0d in HALF", trip), 3000);
       switch_to(0, $sformatf("round trip %0d to FULL", trip));
+      own_pool(2 * trip);
       traffic(48 + trip % 3 * 16);
+      touch_pool(2 * trip);
       wait_mesh(60 + trip % 4 * 25);
+      if (trip < round_trips) wait_pool($sformatf("round trip %0d in FULL", trip), 3000);
       trips_done = trip;
       if (trip % 10 == 0 || trip == round_trips)
-        $display("switch: %0d round trips at %0.1f us, %0d lines written, %0d reads done, %0d snoops, %0d errors",
-                 trip, ($realtime - started) / 1000.0, lines_received, reads_done, snoops_sent, errors);
+        $display("switch: %0d round trips at %0.1f us, %0d lines written, %0d reads done, %0d snoops, %0d RspFwd, %0d errors",
+                 trip, ($realtime - started) / 1000.0, lines_received, reads_done, snoops_sent, forward_count, errors);
       if (errors > 30) break;
     end
     wait_drained("end", 20000);
@@ -803,7 +1035,16 @@ module switch_tb;
     $display("switch: grants %0d", grants_given);
     $display("switch: snoops sent %0d (RspI %0d, RspIGiveUp %0d, RspFwd %0d), %0d dropped with their grant ended",
              snoops_sent, rspi_count, giveup_count, forward_count, snoops_dropped);
+    $display("switch: partial writes %0d, at the home %0d, in %0d lines (%0d poisoned), %0d RdOwn grants, %0d pool snoops",
+             partial_taken, partial_landed, pool_received, poisoned_received, own_grants, pool_snoops_sent);
+    $display("switch: owned pool lines at %0d quiesce points, fewest %0d (poisoned %0d), average %0.1f (poisoned %0.1f)",
+             quiesce_points, owned_min, poisoned_min, real'(owned_at_quiesce) / quiesce_points,
+             real'(poisoned_at_quiesce) / quiesce_points);
+    $display("switch: pool lines written back by the quiesces %0d (%0d poisoned)", quiesce_writebacks, poisoned_writebacks);
+    $display("switch: longest snoop to SnpData %0d mesh cycles (limit %0d)", snpdata_longest, snpdata_limit);
+    $display("switch: %0d snoops, %0d RspFwd", snoops_sent, forward_count);
     if (writes_taken != lines_received) fail("a written line never reached the home");
+    if (partial_taken != partial_landed) fail("a partial write never reached the home");
     if (reads_taken != reads_done) fail("a read never completed");
     if (trips_done != round_trips) fail($sformatf("stopped after %0d round trips", trips_done));
     if (errors == 0) $display("SWITCH PASS");

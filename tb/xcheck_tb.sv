@@ -21,37 +21,13 @@ module xcheck_tb;
   // stages, then one edge for the synchronous reset to reach the output flops.
   localparam int ACTED_EDGES = 3;
 
-  logic clk_mesh = 0;
-  logic clk_mesh_half = 0;
-  logic clk_io_g5 = 0;
-  logic clk_io_g4 = 0;
-  logic clk_reg = 0;
-  logic tclk = 0;
+  // clocks, and the resets unknown until the power-up reset
+  logic clk_mesh, clk_mesh_half, clk_io_g5, clk_io_g4, clk_reg, tclk;
+  logic rst_mesh_n, rst_io_n, rst_reg_n;
 
-  always #0.588 clk_mesh = ~clk_mesh;
-  always @(posedge clk_mesh) clk_mesh_half <= ~clk_mesh_half;
+  tb_clocks clocks (.*);
 
-  initial begin
-    #0.137;
-    forever #0.5 clk_io_g5 = ~clk_io_g5;
-  end
-
-  initial begin
-    #0.137;
-    forever #1.0 clk_io_g4 = ~clk_io_g4;
-  end
-
-  initial begin
-    #0.411;
-    forever #5.0 clk_reg = ~clk_reg;
-  end
-
-  always #5.0 tclk = ~tclk;
-
-  // idle inputs, the resets unknown until the first step
-  logic         rst_mesh_n;
-  logic         rst_io_n;
-  logic         rst_reg_n;
+  // idle inputs
   logic         reg_req = 0;
   logic         reg_wr = 0;
   logic [7:0]   reg_addr = 0;
@@ -213,17 +189,8 @@ module xcheck_tb;
   initial begin
     bit [31:0] status;
 
-    // Drive the resets low after the start, so that the asynchronous resets see a falling edge.
-    #0.050;
-    rst_mesh_n = 0;
-    rst_io_n = 0;
-    rst_reg_n = 0;
     $display("xcheck: resets low for %0d cycles of clk_reg", RESET_REG_CYCLES);
-    repeat (RESET_REG_CYCLES) @(posedge clk_reg);
-    @(negedge clk_reg);
-    rst_mesh_n = 1;
-    rst_io_n = 1;
-    rst_reg_n = 1;
+    clocks.power_up(RESET_REG_CYCLES);
     $display("xcheck: resets released at %0.3f ns", $realtime);
 
     // idle
