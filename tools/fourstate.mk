@@ -77,7 +77,7 @@ XCHECK_RTL ?= $(RTL)
 
 xcheck:
 	$(call poppy_check,xcheck,$(SIM_DIR)/xcheck$(XCHECK_CASE),xcheck_tb,\
-	    $(XCHECK_RTL) $(MACRO_MODELS) tb/kit_cells.v tb/xcheck_tb.sv,,XCHECK)
+	    $(XCHECK_RTL) $(MACRO_MODELS) tb/kit_cells.v tb/tb_clocks.sv tb/xcheck_tb.sv,,XCHECK)
 
 xcheck-fault:
 	@tests/cases/credit_flop_without_reset.sh $(SIM_DIR)/xcheck_case/rtl
@@ -87,7 +87,7 @@ xcheck-fault:
 # Shift a pattern through every chain of the placed netlist
 scan-shift: $(SCAN_NETLIST) $(CELL_MODELS)
 	$(call poppy_check,scan-shift,$(SIM_DIR)/scan$(SCAN_CASE),scan_shift_tb,\
-	    $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv,+chains=$(SCAN_CHAINS),SCAN SHIFT)
+	    $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) tb/tb_clocks.sv tb/scan_shift_tb.sv,+chains=$(SCAN_CHAINS),SCAN SHIFT)
 
 scan-shift-fault: $(PNR_DIR)/3_place.v
 	@mkdir -p $(SIM_DIR)/scan_case
@@ -97,7 +97,7 @@ scan-shift-fault: $(PNR_DIR)/3_place.v
 # Switch FULL to HALF and back 100 times under quiesce, on the synthesized netlist
 switch-sim: $(SWITCH_NETLIST) $(CELL_MODELS)
 	$(call poppy_check,switch-sim,$(SIM_DIR)/switch$(SWITCH_CASE),switch_tb,\
-	    $(CELL_MODELS) $(MACRO_MODELS) $(SWITCH_NETLIST) tb/switch_tb.sv,-D NETLIST,SWITCH)
+	    $(CELL_MODELS) $(MACRO_MODELS) $(SWITCH_NETLIST) tb/tb_clocks.sv tb/switch_tb.sv,-D NETLIST,SWITCH)
 
 switch-sim-fault: $(SYNTH_NETLIST)
 	@mkdir -p $(SIM_DIR)/switch_case
