@@ -10,7 +10,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 SDC := constraints/ioc_full.sdc constraints/ioc_half.sdc constraints/ioc_shift.sdc
 
-.PHONY: all test ci bench lint model synth floorplan place picture equiv macro-hold-cells pictures \
+.PHONY: all test ci bench lint model synth floorplan place picture equiv macro-hold-cells hold-cells pictures \
         early check-floorplan check-floorplan-fault signoff clean
 
 all: handoff
@@ -35,17 +35,21 @@ early: $(BUILD)/pnr/3_place.def
 # Build the layout and its hand-off views, run the whole sign-off on them, then
 # the project's own checks, the simulations on the routed netlist; every one
 # runs, and any failure fails the target
-SIGNOFF_SCRIPTS := xcheck scan-shift switch-sim check-floorplan clock-report macro-hold-cells
+SIGNOFF_SCRIPTS := xcheck scan-shift switch-sim check-floorplan clock-report macro-hold-cells hold-cells
 signoff: handoff
 	@status=0; signoff run signoff/ioc.toml -j $(THREADS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
-	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v SWITCH_NETLIST=$(FINAL).v || status=1; \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(ROUTE_DIR)/scan_chains.txt SWITCH_NETLIST=$(FINAL).v || status=1; \
 	done; \
 	exit $$status
 
 # Count the hold cells ahead of the macros' inputs on the routed layout
 macro-hold-cells: $(FINAL).def
 	@ROUTE_DIR=$(ROUTE_DIR) ROUTED_DEF=$(FINAL).def $(OPENROAD) -no_splash -exit scripts/macro_hold_cells.tcl | grep -E "^macro hold cells:"
+
+# Count the hold cells on the routed layout by what they protect
+hold-cells: $(FINAL).def
+	@ROUTE_DIR=$(ROUTE_DIR) ROUTED_DEF=$(FINAL).def $(OPENROAD) -no_splash -exit scripts/hold_cells.tcl | grep -E "^hold cells:"
 
 # The small layout pictures committed in runs/, reduced from the layout images
 pictures: $(PNR_DIR)/layout.png $(ROUTE_DIR)/routed.png

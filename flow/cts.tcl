@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/settings_route.tcl
 source flow/clock_nets.tcl
+source flow/scan.tcl
 source flow/timing.tcl
 source flow/hooks.tcl
 foreach lib $slow_libs {
@@ -170,6 +171,9 @@ dict for {key iterms} $groups {
     puts [format "cts: %s at (%d, %d) um on a %s leaf buffer under %s, %.1f um from its driver" \
               [join [lmap pin $pins { get_full_name $pin }]] $x $y $domain [$best getName] $best_distance]
 }
+
+# Order the scan chains by leaf
+scan_order_by_leaf $route_dir/scan_chains.txt
 detailed_placement
 
 # Time the built tree with the port budgets taken from it
@@ -185,7 +189,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 set before [instance_names]
 set_dont_use $hold_barred_cells
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_limit
 unset_dont_use $hold_barred_cells
 set_dont_use $route_dont_use
 report_added_cells cts "hold cells" $before

@@ -50,7 +50,8 @@ time_built_tree
 # Hold, with LVT buffers and delay cells alone
 set_dont_use $hold_barred_cells
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin \
+    -max_buffer_percent $hold_buffer_limit -skip_cell_moves
 unset_dont_use $hold_barred_cells
 set_dont_use $route_dont_use
 detailed_placement

@@ -77,7 +77,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 set before [instance_names]
 set_dont_use $hold_barred_cells
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_limit
 unset_dont_use $hold_barred_cells
 set_dont_use $route_dont_use
 report_added_cells route "hold cells" $before

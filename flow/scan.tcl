@@ -1,64 +1,19 @@
 # IOC scan insertion
 
+source flow/clock_nets.tcl
+
 proc scan_is_clock_gate {master} {
     return [expr {[$master findMTerm GCLK] ne "NULL"}]
 }
 
-# Tell a plain buffer or inverter, with one signal input, one output and no state
-proc scan_is_repeater {master} {
-    if {[$master isSequential] || [$master getType] ne "CORE"} {
-        return 0
-    }
-    set inputs 0
-    set outputs 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} continue
-        switch [$mterm getIoType] {
-            INPUT { incr inputs }
-            OUTPUT { incr outputs }
-        }
-    }
-    return [expr {$inputs == 1 && $outputs == 1}]
-}
-
-proc scan_output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
 # Map every register to the clock mux whose output reaches its clock pin
 proc scan_domains {} {
-    set block [ord::get_db_block]
     set domain_of [dict create]
     foreach {domain root} $::clock_roots {
-        set gate [$block findInst $root]
-        if {$gate eq "NULL"} {
-            error "clock root $root is missing"
-        }
-        set pending [list [[$gate findITerm Y] getNet]]
-        set seen [dict create]
-        while {[llength $pending]} {
-            set net [lindex $pending end]
-            set pending [lrange $pending 0 end-1]
-            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-            dict set seen [$net getName] 1
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [$inst getMaster]
-                if {[scan_is_clock_gate $master]} {
-                    if {[[$iterm getMTerm] getName] eq "CLK"} {
-                        lappend pending [[$inst findITerm GCLK] getNet]
-                    }
-                } elseif {[$master isSequential] && ![$master isBlock]} {
-                    dict set domain_of [$inst getName] $domain
-                } elseif {[scan_is_repeater $master]} {
-                    lappend pending [scan_output_net $inst]
-                }
+        foreach iterm [lindex [clock_tree_walk $domain] 0] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock]} {
+                dict set domain_of [$inst getName] $domain
             }
         }
     }
@@ -80,7 +35,7 @@ proc scan_source_register {net} {
         if {[$master isSequential]} {
             return $driver
         }
-        if {![scan_is_repeater $master]} {
+        if {![clock_is_repeater $master]} {
             return NULL
         }
         set net NULL
@@ -354,4 +309,155 @@ proc scan_enable_tree {} {
         set master [$db findMaster $::scan_enable_trunk_buffer]
         incr level
     }
+}
+
+# Follow a chain net through repeaters to the next scan input, or to the
+# scan output port. Returns the scan input, or for the port the pin on the
+# first net that leads there (the port itself when it is on that net), and
+# the repeaters passed on the way.
+proc scan_next_stage {net port} {
+    set repeaters {}
+    set pending [list [list $net ""]]
+    set first $net
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net entry
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return [list port [expr {$entry eq "" ? $bterm : $entry}] $repeaters]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                return [list scan $iterm $repeaters]
+            }
+            if {[clock_is_repeater $master] && ![string match scan_en_* [$inst getName]]} {
+                lappend repeaters $inst
+                lappend pending [list [clock_output_net $inst] [expr {$entry eq "" ? $iterm : $entry}]]
+            }
+        }
+    }
+    return [list none NULL $repeaters]
+}
+
+# Order each chain again by clock leaf once the tree is built
+# Stitching by place puts about half of the hops between flops on different
+# leaves, and those hops need hold cells in SHIFT. The flops of one chain are
+# grouped by the net on their clock pin, falling-edge groups first, and the
+# groups keep the order in which the placed chain visited them.
+proc scan_order_by_leaf {chain_file} {
+    set block [ord::get_db_block]
+    set list_file [open $chain_file w]
+    puts $list_file "# chain index, domain, length, ports; then the flops from scan_in to scan_out"
+    puts $list_file "# every SDFH and SDFL stage passes the complement of its SI to QN"
+    set unloaded {}
+    set cross_before 0
+    set cross_after 0
+    for {set index 0} {$index < $::scan_chain_count} {incr index} {
+        # Walk the placed chain from its scan input
+        set head [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set flops {}
+        set net $head
+        while 1 {
+            lassign [scan_next_stage $net "scan_out\[$index\]"] kind iterm repeaters
+            if {$kind eq "none"} {
+                error "chain $index breaks after [llength $flops] flops"
+            }
+            set unloaded [concat $unloaded $repeaters]
+            if {$kind eq "port"} {
+                break
+            }
+            if {![llength $flops]} {
+                set head [$iterm getNet]
+            }
+            set inst [$iterm getInst]
+            lappend flops $inst
+            set net [[$inst findITerm QN] getNet]
+        }
+
+        # Group the flops by leaf and order the groups
+        set groups [dict create]
+        set previous_leaf ""
+        set position 0
+        foreach inst $flops {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+                incr cross_before
+            }
+            set previous_leaf $leaf
+            set falling [expr {[string match SDFL* [[$inst getMaster] getName]] ? 0 : 1}]
+            dict lappend groups [list $falling $leaf] [list $inst $position]
+            incr position
+        }
+        set keys {}
+        dict for {key members} $groups {
+            set mean [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / double([llength $members])}]
+            lappend keys [list [lindex $key 0] $mean $key]
+        }
+        set ordered {}
+        foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keys]] {
+            foreach member [dict get $groups [lindex $entry 2]] {
+                lappend ordered [lindex $member 0]
+            }
+        }
+        if {[llength $ordered] != [llength $flops]} {
+            error "chain $index lost flops while ordering"
+        }
+        # Keep the last flop last, because the path from it to scan_out may
+        # pass a buffer that also drives mission logic.
+        set last [lindex $flops end]
+        set ordered [concat [lsearch -all -inline -not -exact $ordered $last] [list $last]]
+
+        # Connect the chain in the new order
+        set previous $head
+        set previous_leaf ""
+        foreach inst $ordered {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+                incr cross_after
+            }
+            set previous_leaf $leaf
+        }
+        if {$previous ne [[$last findITerm QN] getNet]} {
+            error "chain $index does not end on its last flop"
+        }
+
+        set domain [lindex $::scan_chain_domains $index]
+        puts $list_file "chain $index $domain [llength $ordered] scan_in\[$index\] scan_out\[$index\]"
+        foreach inst $ordered {
+            puts $list_file [$inst getName]
+        }
+        puts "scan: chain $index in $domain holds [llength $ordered] flops in [dict size $groups] leaf groups"
+    }
+    close $list_file
+
+    # Remove the repeaters that served only the old hops
+    set removed 0
+    set pending [lsort -unique $unloaded]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set kept {}
+        foreach name [lmap inst $pending { $inst getName }] {
+            set inst [$block findInst $name]
+            set output [clock_output_net $inst]
+            if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+                set changed 1
+            } else {
+                lappend kept $inst
+            }
+        }
+        set pending $kept
+    }
+    puts "scan: hops between leaves $cross_before before and $cross_after after ordering, $removed repeaters removed"
 }

@@ -1,7 +1,8 @@
 # IOC settings of the ECO on the routed layout
 
-# Sign-off read hold 6.4 ps worse than the flow's own extraction at the worst
-# input port of the layout of commit a42cce5 (-3.1 ps against +3.3 ps), so
-# the ECO keeps more in hand than routing did.
-set eco_hold_margin 15               ;# ps
+# Sign-off read hold at most 9.6 ps worse than the flow's own extraction on
+# the layout of commit d843a50, at the io inputs in SHIFT, and 1 ps worse on
+# the mean register path (runs/hold-cells.rst). The ECO keeps that gap and
+# 2 ps more in hand.
+set eco_hold_margin 12               ;# ps
 set eco_slew_margin 10               ;# percent of each slew limit

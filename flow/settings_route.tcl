@@ -49,7 +49,12 @@ set macro_channel_reach 7.0          ;# um from a pin edge when no macro faces i
 # repair adds an RVT or SLVT one.
 set route_dont_use [concat $dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL HB*_ASAP7_75t_R HB*_ASAP7_75t_SL}]
 set cts_setup_margin 10
-set hold_margin 10                   ;# ps, for sign-off reading input hold 4 to 6 ps worse
+# Hold repair before routing fixes the bulk on estimated wires, and the ECO on
+# the extracted routes keeps the margin that sign-off needs. Hold repair may
+# not take a path below 20 ps of setup, because a hold cell on the trunk of
+# io_out_ready once took 28 ps from the thinnest setup path.
+set cts_hold_margin 5                ;# ps
+set hold_setup_margin 20             ;# ps
 set hold_buffer_limit 30             ;# percent of the cells
 set hold_barred_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -62,6 +67,7 @@ set pin_blockage_margin 0.005        ;# um blocked toward the channel
 set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_setup_margin 0
+set route_hold_margin 5              ;# ps
 set route_slew_margin 10             ;# percent of each slew limit kept for extraction
 set held_ports {scan_en scan_mode}
 set layer_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
