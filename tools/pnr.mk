@@ -12,18 +12,22 @@ $(error PNR_THREADS is $(PNR_THREADS): the layout steps share the machine and ta
 endif
 
 PNR_RUN = $(PNR_ENV) $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
-FLOORPLAN_INPUTS := $(PNR_NETLIST) flow/settings.tcl flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_INPUTS := $(PNR_DIR)/floorplan.sha256 flow/settings.tcl flow/scan.tcl flow/place.tcl $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS := $(PNR_NETLIST) flow/settings.tcl flow/clock_nets.tcl flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
+PLACE_INPUTS := $(PNR_DIR)/floorplan.sha256 flow/settings.tcl flow/clock_nets.tcl flow/scan.tcl flow/place.tcl $(wildcard constraints/*.sdc)
 PICTURE_INPUTS := $(PNR_DIR)/place.sha256 flow/settings.tcl flow/layout_image.tcl
 CHECK_CASE := tests/cases/macro_orientation_fault.tcl
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-fault pnr-inputs
 
-# Stamp the content of a step's inputs; the stamp's date moves only when that content does
+# Stamp the content of a step's inputs; the stamp's date moves only when that content does.
+# Each make writes a temporary file of its own and replaces the stamp under a lock, because
+# every make that reads the layout refreshes the stamps and two may start side by side.
 define pnr_stamp
 	@mkdir -p $(@D)
-	@{ $(LAYPNR) --version; echo $(1); sha256sum $(1); } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "layout: inputs of $(notdir $(basename $@)) changed"; fi
+	@next=$@.$$$$; \
+	{ $(LAYPNR) --version; echo $(1); sha256sum $(1); } > $$next || { rm -f $$next; exit 1; }; \
+	exec 9> $@.lock; flock 9; \
+	if cmp -s $$next $@; then rm $$next; else mv $$next $@; echo "layout: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 $(PNR_DIR)/floorplan.sha256: pnr-inputs $(PNR_NETLIST)

@@ -17,19 +17,32 @@ ASAP7_SS_LIBS += $(addprefix $(ASAP7_LIB)/,fakeregfile_128x64.lib fakeram7_64x25
 
 .PHONY: synth equiv tools-inputs
 
-# Stamp the content of every synthesis input, so that a touched but unchanged file redoes nothing
+# Stamp the content of every synthesis input, so that a touched but unchanged file redoes nothing.
+# Each make writes its own temporary file and replaces the stamp under the synthesis lock, because two
+# makes in one checkout may start side by side.
+SYN_LOCK := $(SYN_DIR)/synth.lock
+
 $(SYN_DIR)/synth.sha256: tools-inputs
 	@mkdir -p $(@D)
-	@{ $(GATESYN) --version; echo $(SYNTH_RTL) $(SYNTH_SDC); sha256sum tools/synth.tcl constraints/*.sdc $(SYNTH_RTL); } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "synthesis inputs changed"; fi
+	@next=$@.$$$$; \
+	{ $(GATESYN) --version; echo $(SYNTH_RTL) $(SYNTH_SDC); sha256sum tools/synth.tcl constraints/*.sdc $(SYNTH_RTL); } > $$next \
+	    || { rm -f $$next; exit 1; }; \
+	exec 9> $(SYN_LOCK); \
+	flock -n 9 || { echo "synthesis: waiting for the run of another make"; flock 9; }; \
+	if cmp -s $$next $@; then rm $$next; else mv $$next $@; echo "synthesis inputs changed"; fi
 
 synth: $(SYNTH_NETLIST)
 
+# Skip the run when another make wrote the netlist while this one waited for the lock
 $(SYNTH_NETLIST): $(SYN_DIR)/synth.sha256
-	@echo "synthesis: $(words $(SYNTH_RTL)) RTL files, constraints $(SYNTH_SDC)"
-	@rm -rf $(SYN_DIR)/stages
-	@$(GATESYN) tools/synth.tcl $(SYN_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYN_DIR)/synth.log 2>&1 \
-	    || { tail -20 $(SYN_DIR)/synth.log; echo "synthesis failed, see $(SYN_DIR)/synth.log"; exit 1; }
+	@seen=$$(stat -c %y $@ 2>/dev/null); \
+	exec 9> $(SYN_LOCK); \
+	flock -n 9 || { echo "synthesis: waiting for the run of another make"; flock 9; }; \
+	if [ -e $@ ] && [ "$$(stat -c %y $@)" != "$$seen" ]; then echo "synthesis: $@ written by another make"; exit 0; fi; \
+	echo "synthesis: $(words $(SYNTH_RTL)) RTL files, constraints $(SYNTH_SDC)"; \
+	rm -rf $(SYN_DIR)/stages; \
+	$(GATESYN) tools/synth.tcl $(SYN_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYN_DIR)/synth.log 2>&1 \
+	    || { rm -f $@; tail -20 $(SYN_DIR)/synth.log; echo "synthesis failed, see $(SYN_DIR)/synth.log"; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(SYN_DIR)/synth.log
 	@cat $(SYN_DIR)/ioc.synth.summary.txt
 
