@@ -88,6 +88,9 @@ Hand-off views
        RC rules
    * - ``constraints/``
      - the three mode SDCs and the files that they source
+   * - ``sdc/ioc_MODE.sdc``
+     - stand-alone SDC of each mode, with every budget and reference resolved
+       (see Stand-alone constraints)
 
 The timing models are written without the port drivers of the SDCs, because
 a model would count an input's driving cell into each of its arcs and the die
@@ -96,8 +99,397 @@ top adds its own. They leave out path exceptions given with ``-through`` or
 the block are not in the models. ``constraints/ports.sdc`` takes the mean
 clock arrival at the port registers from the helper ``sdc.tcl`` of the
 sign-off command; a die top that reads the block's SDCs needs that helper or
-its own equivalent of ``at_mean_arrival``.
+its own equivalent of ``at_mean_arrival``. The stand-alone SDCs need neither.
 
 The SRAM macros have typical Liberty views only, and every view's figures
 through them are estimates at SS and FF.
 
+
+Stand-alone constraints
+-----------------------
+
+``make handoff-sdc`` writes one SDC for each mode into ``sdc/`` of the
+hand-off folder, for a die top that has no sign-off helper. The project's
+constraints are read on the routed database with propagated clocks, one corner
+in each session, as the Liberty views read them, and the timing tool
+writes them back with ``write_sdc``. Every clock, case analysis, derate,
+exception and port budget is then plain SDC, and each budget's
+``-reference_pin`` names the register that ``at_mean_arrival`` chose. Times are
+in ps and loads in fF, as in the kit's Liberty.
+
+The reference register nearest the mean clock arrival is not the same at SS
+and FF. Each file therefore takes its ``-max`` port delays from the session at
+SS and its ``-min`` port delays from the session at FF, and the build stops if
+the two sessions differ in anything else. The choice matters: with the SS
+registers for the ``-min`` delays too, hold of ``clk_io_g5`` in FULL at FF
+reads 11.341 ps instead of 15.133 ps. Like the Liberty views, the files
+carry no ``set_driving_cell``, so that you add your own drivers. The build also
+runs every file in a Tcl interpreter that knows only SDC commands and stops on
+any other command, variable or name of the project's Tcl.
+
+``make handoff-sdc-compare`` reads each file in a fresh session on the routed
+database and its SPEF, and the project's SDC in another, at SS for setup and
+at FF for hold. For each clock it compares the worst slack, the number of
+timed endpoints and the sum of their worst slacks, to 0.001 ps, and fails on
+any difference. On layout ``eco`` (``build/route2/7_eco``) all 42 rows agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - worst setup at SS (ps)
+     - worst hold at FF (ps)
+   * - FULL
+     - 20.161 (``clk_io_g5``)
+     - 15.045 (``clk_mesh``)
+   * - HALF
+     - 365.107 (``clk_io_g5``)
+     - 15.045 (``clk_mesh_half``)
+   * - SHIFT
+     - 365.107 (``clk_io_g5``)
+     - 14.233 (``tclk``)
+
+These figures are read without port drivers and on the flow's extraction, so
+they differ from sign-off's (setup +3.1 ps in FULL at SS, hold +10.0 ps in FULL
+at FF). Note also that the reference registers are chosen before the SPEF is
+read, as for the Liberty views, so they can differ from the ones that sign-off
+chooses on extracted wires. ``make
+handoff-sdc-compare-fault`` removes the first ``-min`` input delay from a copy
+of the FULL file and passes only if the comparison then fails. The worst slack
+of each clock did not change there, but the slack sum of ``clk_io_g5`` at FF
+did.
+
+Port budgets
+------------
+
+Each budget counts from the clock arrival at the block's reference register
+for that clock, so that the die top sees the block's own insertion delay
+already taken into account. An input's ``-max`` is the time that the die top
+may take from that clock edge to the port, and an output's ``-max`` the time
+that it needs after the port. Every ``-min`` is 0. The budgets come from
+``constraints/ports.sdc`` and are listed by ``make handoff-sdc``
+(``sdc/budgets.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - inputs, outputs
+     - FULL
+     - HALF
+     - SHIFT
+   * - controller (``io_``)
+     - 706, 642
+     - 500 ps of ``clk_io_g5``
+     - 1000 ps of ``clk_io_g4``
+     - 5000 ps of ``tclk``
+   * - mesh (``mesh_``)
+     - 602, 591
+     - 529.2 ps of ``clk_mesh``
+     - 1058.4 ps of ``clk_mesh_half``
+     - 5000 ps of ``tclk``
+   * - register port (``reg_``)
+     - 42, 33
+     - 5000 ps of ``clk_reg``
+     - 5000 ps of ``clk_reg``
+     - 5000 ps of ``tclk``
+   * - scan chains 0 and 1
+     - 2, 2
+     - 500 ps of ``clk_io_g5``
+     - 1000 ps of ``clk_io_g4``
+     - 5000 ps of ``tclk``
+   * - scan chain 2
+     - 1, 1
+     - 5000 ps of ``clk_reg``
+     - 5000 ps of ``clk_reg``
+     - 5000 ps of ``tclk``
+   * - scan chains 3 to 15
+     - 13, 13
+     - 588 ps of ``clk_mesh``
+     - 1176 ps of ``clk_mesh_half``
+     - 5000 ps of ``tclk``
+
+The mesh ports get 45% of the mesh period and every other port half of its
+period. The three resets have no budget. Each is bounded by ``set_max_delay``
+to the shortest mission period of the mode (1000 ps in FULL, 2000 ps in HALF,
+10000 ps in SHIFT) and has no hold check. ``scan_mode`` and ``scan_en`` are
+held by case analysis in every mode.
+
+Clock insertion delay
+---------------------
+
+Balance your clocks to the insertion delays below, from each clock port
+through its clock switch to the earliest and the latest sink of the domain.
+Sinks are the clock pins of the registers and of the SRAM macros. Each figure
+is the arrival of the clock's rising edge with propagated clocks and the
+SDC's derates (0.95 early, 1.05 late), measured by ``make handoff-insertion``
+on layout ``eco`` (``build/route2/7_eco``), in one session for each mode and
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - domain
+     - clock port
+     - sinks
+     - SS earliest (ps)
+     - SS latest (ps)
+     - FF earliest (ps)
+     - FF latest (ps)
+   * - FULL
+     - mesh
+     - ``clk_mesh``
+     - 9379
+     - 202.4
+     - 289.8
+     - 123.9
+     - 175.2
+   * - FULL
+     - io
+     - ``clk_io_g5``
+     - 1501
+     - 151.3
+     - 240.3
+     - 90.2
+     - 153.9
+   * - FULL
+     - reg
+     - ``clk_reg``
+     - 361
+     - 124.9
+     - 168.0
+     - 73.8
+     - 103.2
+   * - HALF
+     - mesh
+     - ``clk_mesh_half``
+     - 9379
+     - 209.1
+     - 294.9
+     - 128.3
+     - 178.3
+   * - HALF
+     - io
+     - ``clk_io_g4``
+     - 1501
+     - 157.2
+     - 244.7
+     - 94.3
+     - 156.8
+   * - HALF
+     - reg
+     - ``clk_reg``
+     - 361
+     - 124.9
+     - 168.0
+     - 73.8
+     - 103.2
+   * - SHIFT
+     - mesh
+     - ``tclk``
+     - 9379
+     - 208.4
+     - 293.2
+     - 127.9
+     - 177.5
+   * - SHIFT
+     - io
+     - ``tclk``
+     - 1501
+     - 169.5
+     - 257.6
+     - 102.3
+     - 165.6
+   * - SHIFT
+     - reg
+     - ``tclk``
+     - 361
+     - 130.7
+     - 170.8
+     - 77.5
+     - 105.0
+
+In the mesh and io domains the latest sink is a clock pin of the inbound
+buffer's SRAM ``u_ib_xbuf.u_data6`` (``rclk`` and ``wclk``). Every latest
+figure is within the 350 ps that the specification allows. ``make
+clock-report`` gives somewhat different figures for the same layout, because it
+loads both corners into one session, extracts the clock nets again and takes
+only late arrivals.
+
+Abstract and pins
+-----------------
+
+The LEF abstract (``ioc.lef``, written with ``write_abstract_lef
+-bloat_occupied_layers``) blocks M1 to M9 and the six threshold implant layers
+(LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP) with one rectangle each over the whole
+outline of 196.776 x 157.95 um. Your router can therefore run no wire across
+the block on M1 to M9, and must reach every signal pin from outside the
+outline. Only the Pad layer above M9 is free over the block. The signal pins
+are 0.8 um long shapes at the edges. The supply pins are 36 straps for each
+of VDD and VSS on M9, 0.8 um wide and running north to south from y = 1.611 to
+156.339 um, which you join from the Pad layer through V9.
+
+``make handoff-abstract`` counts the signal pins of the abstract by edge and
+layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - north
+     - M5
+     - 597
+     - mesh interface
+   * - north
+     - M7
+     - 596
+     - mesh interface
+   * - south
+     - M5
+     - 674
+     - controller interface
+   * - south
+     - M7
+     - 674
+     - controller interface
+   * - west
+     - M4
+     - 57
+     - clocks, resets, register port, scan
+   * - west
+     - M6
+     - 61
+     - clocks, resets, register port, scan
+
+Liberty views
+-------------
+
+``make handoff-arcs`` reads the nine Liberty views into the timing tool and
+counts each view's pins and arcs by the related clock. The three corners of
+each mode agree pin by pin, so one row serves SS, TT and FF. On the views of
+layout ``eco`` (``make handoff``, ``build/route2/7_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - inputs
+     - outputs
+     - setup arcs
+     - hold arcs
+     - clock-to-output arcs
+     - clocks with pulse width and period checks
+   * - FULL
+     - 1377
+     - 1282
+     - 1361
+     - 1331
+     - 2564
+     - all but ``tclk``
+   * - HALF
+     - 1377
+     - 1282
+     - 1361
+     - 1331
+     - 2564
+     - all but ``tclk``
+   * - SHIFT
+     - 1377
+     - 1282
+     - 1364
+     - 1331
+     - 2564
+     - all six
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup arcs by clock
+     - hold arcs by clock
+     - clock-to-output arcs by clock
+   * - FULL
+     - ``clk_io_g5`` 712, ``clk_mesh`` 617, ``clk_reg`` 20,
+       ``clk_io_g4`` 6, ``clk_mesh_half`` 6
+     - ``clk_io_g5`` 706, ``clk_mesh`` 611, ``clk_reg`` 14
+     - ``clk_io_g5`` 1288, ``clk_mesh`` 1208, ``clk_reg`` 68
+   * - HALF
+     - ``clk_io_g4`` 712, ``clk_mesh_half`` 617, ``clk_reg`` 20,
+       ``clk_io_g5`` 6, ``clk_mesh`` 6
+     - ``clk_io_g4`` 706, ``clk_mesh_half`` 611, ``clk_reg`` 14
+     - ``clk_io_g4`` 1288, ``clk_mesh_half`` 1208, ``clk_reg`` 68
+   * - SHIFT
+     - ``tclk`` 1334, each other clock 6
+     - ``tclk`` 1331
+     - ``tclk`` 2564
+
+Each output has two clock-to-output arcs. 1334 inputs have setup arcs. The
+other 43 are the six clocks, ``scan_mode``, ``scan_en`` and the 35 inputs that
+the logic never reads. The three resets have setup arcs to every clock, for
+their ``set_max_delay`` bound, and no hold arc. They account for the whole
+difference between the setup and hold counts. ``make handoff-arcs-fault`` removes one hold arc
+from a copy of the FULL view at TT and passes only if the check then fails.
+
+Static IR drop
+--------------
+
+The sign-off of layout ``eco`` (third run in ``runs/first-signoff.rst``)
+measured the block's static drop with the block fed over its 36 M9 pin shapes
+for each rail as ideal sources, at the supply of 0.70 V and with the power of
+the FULL workload at TT (250.5 mW, of which 235.7 mW in the SRAM macros). The
+worst point on both rails is at the tag macro ``u_tracker.u_tag``. The limit
+of 3% is 21.0 mV, and your grid must stay within what is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block drop
+     - left to the die top's grid
+   * - VDD
+     - 13.5 mV (1.93%)
+     - 7.5 mV (1.07%)
+   * - VSS
+     - 15.2 mV (2.17%)
+     - 5.8 mV (0.83%)
+
+Power-up, mode change and scan
+------------------------------
+
+The interface document gives the sequences in full. In short:
+
+- Power-up ("Resets" in ``doc/interface.rst``): assert ``rst_mesh_n``,
+  ``rst_io_n`` and ``rst_reg_n`` together for at least 8 cycles of each
+  selected clock, with the clocks running. This is the only event that
+  resets the clock switches, which then select FULL. Each domain leaves reset
+  two or more cycles of its clock after its port rises.
+- Mode change ("Quiesce and mode change" in ``doc/interface.rst``): write
+  CTRL.QUIESCE = 1, poll STATUS until QUIESCED is 1, write MODE, poll STATUS
+  until MODE_STATUS matches MODE, then write CTRL.QUIESCE = 0. The mesh clock
+  stops for several cycles of the mesh stop while the mesh switch changes
+  source, and the mesh stop must send nothing until MODE_STATUS matches.
+- Scan ("Clocks, modes and domains" in ``doc/interface.rst``, "Scan" and
+  "Clock switch" in ``doc/specification.rst``): tie ``scan_mode`` to 0 in
+  mission use. At 1 it switches every domain to ``tclk``, and ``scan_en`` at 1
+  shifts the 16 chains from ``scan_in[k]`` to ``scan_out[k]`` on ``tclk``.
+  Chains 0 and 1 hold io flops, chain 2 register flops and chains 3 to 15 mesh
+  flops. No chain crosses a domain. Synchronizer first stages, the clock
+  switch flops and the reset synchronizers are on no chain.
+
+Figures that rest on the SRAM views
+-----------------------------------
+
+The SRAM macros have one typical Liberty view, which also serves SS and FF
+with their delays derated by 10% each way. The following figures therefore
+estimate the macros' part at SS and FF: the arcs of the SS and FF Liberty
+views that pass through a macro, the slack figures of Stand-alone constraints
+on paths to or from a macro, and the latest insertion delay of the mesh and
+io domains, whose latest sink is a macro clock pin. The IR drop rests on a
+fixed power for each macro from the sign-off configuration (5, 7 and 2 mW), not
+on a view. The GDS holds each macro as an empty cell of its LEF size, because
+the kit ships no layout for them, so your DRC and LVS see only the abstract's
+outline and pins there.
