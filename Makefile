@@ -35,9 +35,12 @@ early: $(BUILD)/pnr/3_place.def
 # Build the layout and its hand-off views, run the whole sign-off on them, then
 # the project's own checks, the simulations on the routed netlist; every one
 # runs, and any failure fails the target
-SIGNOFF_SCRIPTS := xcheck scan-shift switch-sim check-floorplan clock-report macro-hold-cells hold-cells
+SIGNOFF_SCRIPTS := xcheck scan-shift switch-sim check-floorplan clock-report macro-hold-cells hold-cells \
+    handoff-sdc-compare handoff-arcs
+# SIGNOFF_FLAGS passes --record or --release to the sign-off
+SIGNOFF_FLAGS ?=
 signoff: handoff
-	@status=0; signoff run signoff/ioc.toml -j $(THREADS) || status=1; \
+	@status=0; signoff run signoff/ioc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(ROUTE_DIR)/scan_chains.txt SWITCH_NETLIST=$(FINAL).v || status=1; \
 	done; \
