@@ -38,6 +38,30 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Buffer the inputs that repair left driving logic directly
+# Setup and hold repair may move a port buffer's critical loads onto the
+# port's own net, and sign-off wants a buffer between every switching port
+# and its logic. One such port (rst_io_n) had the two flops of its reset
+# synchroniser on the port net after the tree stage.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {![llength $loads]} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [list $x $y] \
+        -buffer_name [$bterm getName]_port_buffer -net_name [$bterm getName]_port
+    lappend port_buffers [$bterm getName]
+}
+puts "eco: [llength $port_buffers] input ports buffered again: $port_buffers"
+
 # Slew and load, with the held ports free as in routing
 set_dont_use $route_dont_use
 dict for {mode sdc} $mode_sdc {
