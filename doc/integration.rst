@@ -131,7 +131,7 @@ any other command, variable or name of the project's Tcl.
 database and its SPEF, and the project's SDC in another, at SS for setup and
 at FF for hold. For each clock it compares the worst slack, the number of
 timed endpoints and the sum of their worst slacks, to 0.001 ps, and fails on
-any difference. On layout ``eco`` (``build/route2/7_eco``) all 42 rows agree:
+any difference. On the routed layout of this release all 42 rows agree:
 
 .. list-table::
    :header-rows: 1
@@ -140,21 +140,21 @@ any difference. On layout ``eco`` (``build/route2/7_eco``) all 42 rows agree:
      - worst setup at SS (ps)
      - worst hold at FF (ps)
    * - FULL
-     - 20.161 (``clk_io_g5``)
-     - 15.045 (``clk_mesh``)
+     - 38.089 (``clk_mesh``)
+     - 14.488 (``clk_mesh``)
    * - HALF
-     - 365.107 (``clk_io_g5``)
-     - 15.045 (``clk_mesh_half``)
+     - 364.269 (``clk_io_g5``)
+     - 14.528 (``clk_reg``)
    * - SHIFT
-     - 365.107 (``clk_io_g5``)
-     - 14.233 (``tclk``)
+     - 364.269 (``clk_io_g5``)
+     - 14.528 (``tclk``)
 
-These figures are read without port drivers and on the flow's extraction, so
-they differ from sign-off's (setup +3.1 ps in FULL at SS, hold +10.0 ps in FULL
-at FF). Note also that the reference registers are chosen before the SPEF is
-read, as for the Liberty views, so they can differ from the ones that sign-off
-chooses on extracted wires. ``make
-handoff-sdc-compare-fault`` removes the first ``-min`` input delay from a copy
+These figures are read without port drivers and on the flow's extraction,
+so they differ from sign-off's (+26.7 ps setup in FULL at SS and +11.0 ps
+hold in FULL at FF in the release run). Note also that the reference
+registers are chosen before the SPEF is read, as for the Liberty views, so
+they can differ from the ones that sign-off chooses on extracted wires.
+``make handoff-sdc-compare-fault`` removes the first ``-min`` input delay from a copy
 of the FULL file and passes only if the comparison then fails. The worst slack
 of each clock did not change there, but the slack sum of ``clk_io_g5`` at FF
 did.
@@ -223,7 +223,7 @@ through its clock switch to the earliest and the latest sink of the domain.
 Sinks are the clock pins of the registers and of the SRAM macros. Each figure
 is the arrival of the clock's rising edge with propagated clocks and the
 SDC's derates (0.95 early, 1.05 late), measured by ``make handoff-insertion``
-on layout ``eco`` (``build/route2/7_eco``), in one session for each mode and
+on the routed layout of this release, in one session for each mode and
 corner.
 
 .. list-table::
@@ -241,74 +241,74 @@ corner.
      - mesh
      - ``clk_mesh``
      - 9379
-     - 202.4
-     - 289.8
-     - 123.9
-     - 175.2
+     - 201.9
+     - 290.8
+     - 122.8
+     - 175.4
    * - FULL
      - io
      - ``clk_io_g5``
      - 1501
-     - 151.3
-     - 240.3
-     - 90.2
-     - 153.9
+     - 151.9
+     - 240.8
+     - 90.5
+     - 154.2
    * - FULL
      - reg
      - ``clk_reg``
      - 361
-     - 124.9
-     - 168.0
-     - 73.8
-     - 103.2
+     - 125.7
+     - 168.8
+     - 74.6
+     - 103.9
    * - HALF
      - mesh
      - ``clk_mesh_half``
      - 9379
-     - 209.1
-     - 294.9
-     - 128.3
-     - 178.3
+     - 208.7
+     - 296.1
+     - 127.4
+     - 178.8
    * - HALF
      - io
      - ``clk_io_g4``
      - 1501
-     - 157.2
+     - 157.5
      - 244.7
      - 94.3
-     - 156.8
+     - 156.7
    * - HALF
      - reg
      - ``clk_reg``
      - 361
-     - 124.9
-     - 168.0
-     - 73.8
-     - 103.2
+     - 125.7
+     - 168.8
+     - 74.6
+     - 103.9
    * - SHIFT
      - mesh
      - ``tclk``
      - 9379
      - 208.4
-     - 293.2
-     - 127.9
-     - 177.5
+     - 294.8
+     - 127.3
+     - 178.2
    * - SHIFT
      - io
      - ``tclk``
      - 1501
-     - 169.5
-     - 257.6
-     - 102.3
-     - 165.6
+     - 173.6
+     - 262.0
+     - 105.2
+     - 168.6
    * - SHIFT
      - reg
      - ``tclk``
      - 361
-     - 130.7
-     - 170.8
-     - 77.5
-     - 105.0
+     - 131.3
+     - 171.3
+     - 78.2
+     - 105.6
 
 In the mesh and io domains the latest sink is a clock pin of the inbound
 buffer's SRAM ``u_ib_xbuf.u_data6`` (``rclk`` and ``wclk``). Every latest
@@ -371,7 +371,7 @@ Liberty views
 ``make handoff-arcs`` reads the nine Liberty views into the timing tool and
 counts each view's pins and arcs by the related clock. The three corners of
 each mode agree pin by pin, so one row serves SS, TT and FF. On the views of
-layout ``eco`` (``make handoff``, ``build/route2/7_eco``):
+the routed layout of this release (``make handoff``):
 
 .. list-table::
    :header-rows: 1
@@ -437,10 +437,11 @@ from a copy of the FULL view at TT and passes only if the check then fails.
 Static IR drop
 --------------
 
-The sign-off of layout ``eco`` (third run in ``runs/first-signoff.rst``)
-measured the block's static drop with the block fed over its 36 M9 pin shapes
-for each rail as ideal sources, at the supply of 0.70 V and with the power of
-the FULL workload at TT (250.5 mW, of which 235.7 mW in the SRAM macros). The
+The whole sign-off of the release run (run record "Release 1.0", section
+"Figures of the release run") measured the block's static drop with the
+block fed over its 36 M9 pin shapes for each rail as ideal sources, at the
+supply of 0.70 V and with the power of the FULL workload at TT (250.4 mW, of
+which 235.7 mW in the SRAM macros). The
 worst point on both rails is at the tag macro ``u_tracker.u_tag``. The limit
 of 3% is 21.0 mV, and your grid must stay within what is left:
 
@@ -462,18 +463,18 @@ Power-up, mode change and scan
 
 The interface document gives the sequences in full. In short:
 
-- Power-up ("Resets" in ``doc/interface.rst``): assert ``rst_mesh_n``,
+- Power-up ("Resets" in the interface specification): assert ``rst_mesh_n``,
   ``rst_io_n`` and ``rst_reg_n`` together for at least 8 cycles of each
   selected clock, with the clocks running. This is the only event that
   resets the clock switches, which then select FULL. Each domain leaves reset
   two or more cycles of its clock after its port rises.
-- Mode change ("Quiesce and mode change" in ``doc/interface.rst``): write
+- Mode change ("Quiesce and mode change" in the interface specification): write
   CTRL.QUIESCE = 1, poll STATUS until QUIESCED is 1, write MODE, poll STATUS
   until MODE_STATUS matches MODE, then write CTRL.QUIESCE = 0. The mesh clock
   stops for several cycles of the mesh stop while the mesh switch changes
   source, and the mesh stop must send nothing until MODE_STATUS matches.
-- Scan ("Clocks, modes and domains" in ``doc/interface.rst``, "Scan" and
-  "Clock switch" in ``doc/specification.rst``): tie ``scan_mode`` to 0 in
+- Scan ("Clocks, modes and domains" in the interface specification, "Scan"
+  and "Clock switch" in the specification): tie ``scan_mode`` to 0 in
   mission use. At 1 it switches every domain to ``tclk``, and ``scan_en`` at 1
   shifts the 16 chains from ``scan_in[k]`` to ``scan_out[k]`` on ``tclk``.
   Chains 0 and 1 hold io flops, chain 2 register flops and chains 3 to 15 mesh

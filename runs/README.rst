@@ -111,7 +111,20 @@ of each.
      - 0
      - 65,542; 10,471 hold cells
      - 9,074 (sign-off)
+   * - ``eco`` (chains ordered by clock leaf, margins from the flow's gap to
+       sign-off, ports buffered again in the ECO)
+     - ca175e2 (flow 7ecefa0, release run)
+     - ECO, GDS, hand-off views, whole sign-off: SIGNOFF PASS
+     - +26.7 (sign-off, SS)
+     - 0
+     - +11.0 (sign-off, FULL at FF)
+     - 0 (incremental)
+     - 0
+     - 62,086; 6,880 hold cells
+     - 8,836 (sign-off)
 
-The routed rows from ``ports`` on are recorded in ``first-signoff.rst``, with
+The routed rows from ``ports`` to the first ``eco`` are recorded in
+``first-signoff.rst``, and the last in the records "Hold cells by class,
+flow against sign-off, and the thinnest setup path" and "Release 1.0", with
 each sign-off miss, its cause and its fix. ``signoff.csv`` holds the main
 figures of the last whole run, written by ``signoff run --record``.

@@ -147,9 +147,9 @@ write data message. Every mesh output register clears on a mesh reset
 of every run now checks that each mesh output payload is zero. With the
 mutant copied into ``build/tb_v/mut15``, all 13 runs fail with ``mesh output
 payload not zero after the power-up reset``, and the sign-off's mutant run
-counts it as caught. The interface does not state this value yet, so a
-sentence is proposed for its Resets section: "After a mesh reset every mesh
-output reads zero until its channel's first message."
+counts it as caught. The interface did not state this value, so its
+Resets section now says: "After a mesh reset every mesh output reads 0 until
+its channel sends its first message."
 
 Survivors 99 and 102 hold off the reset of ``u_tracker.list_index`` and
 ``u_tracker.queue_index``. Neither can change an output, for these reasons.
@@ -188,8 +188,8 @@ resets of ``ioc_tb`` (12 cycles) and ``switch_tb`` (10) now end 0.4 ns later
 than the former 120 ns and 100 ns, and those of ``xcheck_tb`` (8) as before.
 ``duplicates`` no longer reports a clock or reset run. The pairs left in
 ``tb/`` are the ``ioc`` port lists, the register addresses and older shapes.
-``tb/bench.mk`` lists the new file. ``tools/fourstate.mk`` and
-``design.json`` need it too:
+``tb/bench.mk`` lists the new file, and so do the other two file lists
+that read the testbenches:
 
 - ``tools/fourstate.mk``: ``tb/tb_clocks.sv`` ahead of ``tb/xcheck_tb.sv``,
   ``tb/scan_shift_tb.sv`` and ``tb/switch_tb.sv`` in the three file lists.
