@@ -195,7 +195,51 @@ cells (2.7% SLVT).
 Release sign-off
 ----------------
 
-``signoff run signoff/ioc.toml -j 13 --release`` is run in the same clone
-once it is brought to the tagged commit, whose build inputs equal those of
-7ecefa0, so that ``make`` finds every stage up to date. Its outcome is added
-to this section when it ends.
+The clone was then brought to the tagged commit ``v1.0`` (bf214bb), whose
+build inputs equal those of 7ecefa0: ``make handoff`` found every stage up to
+date (4 s, no stage rerun). ``signoff run signoff/ioc.toml -j 13 --release``
+then ran there, in 5,849 s, and gave ``SIGNOFF PASS`` with the release bars:
+29 checks passed, none failed, nothing pending, and ``frozen``, ``antenna``,
+``rebuilt``, ``levels`` and ``faults`` not applicable. ``record`` now ran and
+passed 18 of 18 items: each of the 16 figures equalled the one that the
+record run had written to ``runs/signoff.csv`` within its rounding, and none
+was missing. Nothing differed from the record run. The check lines of its
+log were::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 76 s
+    PASS  placement    4 of 4 items passed, 93 s
+    PASS  structure    7 of 7 items passed, 102 s
+    PASS  design       14 of 14 items passed, 120 s
+    PASS  grid         7 of 7 items passed, 210 s
+    PASS  equiv        6 of 6 items passed, 276 s
+    PASS  bench        20 of 20 items passed, 373 s
+    PASS  coverage     3 of 3 items passed, 484 s
+    PASS  crossings    13 of 13 items passed, 635 s
+    PASS  lvs          7 of 7 items passed, 681 s
+    PASS  rtl          6 of 6 items passed, 724 s
+    PASS  macros       15 of 15 items passed, 829 s
+    PASS  parasitics   3 of 3 items passed, 979 s
+    PASS  electrical   19 of 19 items passed, 980 s
+    PASS  slack        63 of 63 items passed, 989 s
+    PASS  power        8 of 8 items passed, 992 s
+    PASS  corners      14 of 14 items passed, 992 s
+    PASS  gatesim      24 of 24 items passed, 1027 s
+    PASS  ir           2 of 2 items passed, 1275 s
+    PASS  drc          3 of 3 items passed, 1378 s
+    PASS  mutants      2 of 2 items passed, 1426 s
+    PASS  routing      6 of 6 items passed, 1498 s
+    PASS  clocks       27 of 27 items passed, 5830 s
+    PASS  constrained  26 of 26 items passed, 5830 s
+    PASS  exceptions   3 of 3 items passed, 5830 s
+    PASS  sdc          34 of 34 items passed, 5835 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ioc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Between the record run and this one, still at 7ecefa0, ``make
+handoff-insertion handoff-sdc-compare-fault handoff-arcs-fault`` in the same
+clone gave the insertion table of the
+integration notes unchanged, and both fault targets failed their checks as
+they must (the comparison found 2 differences in 14 rows, the arc check 1
+missing hold arc).

@@ -32,8 +32,13 @@ with none failed or pending, in FULL, HALF and SHIFT at SS, TT and FF
 applicable), and wrote [runs/signoff.csv](runs/signoff.csv). Every project
 check after it passed. A first try with `SIGNOFF_FLAGS="--record --release"`
 stopped at once with `SIGNOFF ERROR`, because the sign-off takes the two
-flags only in separate runs. The run with `--release` alone, in the same
-clone on the tagged commit, is recorded in [release 1.0](runs/release-1.0.rst).
+flags only in separate runs.
+
+**The release bars passed.** In the same clone, brought to the tagged commit
+(where `make` found every stage up to date), `signoff run signoff/ioc.toml
+--release` gave SIGNOFF PASS: 29 checks passed with none failed or pending,
+and `record` found each of the 16 figures equal to those in
+[runs/signoff.csv](runs/signoff.csv) ([release 1.0](runs/release-1.0.rst)).
 
 The RTL is frozen at commit ca175e2 ([RTL freeze](runs/rtl-freeze.rst)),
 with a die of 196.776 x 157.950 um (31,080.8 um2, the outline goal's limit
