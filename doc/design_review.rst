@@ -157,3 +157,76 @@ Second review
      - serious
      - Each reset synchronizer asserts and releases synchronously, through two more plain flops.
      - ``io_reset``, four-state simulation
+
+Review of ECO 1
+---------------
+
+The plan of the poisoned completion log (Poisoned completion log) was
+reviewed before its RTL was written, against the requirements and the
+interface alone. The reviewer recomputed its flop counts, chain lengths,
+steps per reg cycle and cell estimate, and found them right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - An io reset and a mesh reset that overlap inside the block clear the io count as if at power-on. The reg side then sees a mixed Gray code, adds up to 63 and sets POISON_SENT with no poisoned beat sent.
+     - serious
+     - The io count is cleared synchronously, and only when all three resets are asserted, by its own reset synchronizer of the power-on reset (``u_io_count_rst``). POISON_SENT is set only when a step is added.
+     - ``resets`` run; switching simulation
+   * - E2
+     - Beats that leave in the last reg cycles of a register reset are counted after it, and the interface gave no bound for the window.
+     - serious
+     - The interface gives the window in port terms: a beat more than five reg cycles before ``rst_reg_n`` rises is not counted, one more than five after it is.
+     - ``resets`` run
+   * - E3
+     - An ERROR write that clears bit 5 meets a new event in the same cycle, and the outcome was not stated.
+     - serious
+     - A write takes effect at the edge at which ``reg_ack`` rises, and a bit that an event sets at that edge stays 1 (Interface, Requests that meet).
+     - ``poison`` run
+   * - E4
+     - POISONED could not be checked exactly, because its lag had no bound and QUIESCED does not cover the controller queue.
+     - serious
+     - A read includes every poisoned beat that left six or more reg cycles before ``reg_ack`` rises. The testbench compares once ``io_out_valid`` has been 0 for six reg cycles.
+     - ``poison`` run
+   * - E5
+     - A reset withdraws a beat held on ``io_out``, which the handshake rule did not allow.
+     - minor
+     - The interface states the withdrawal as the one exception to the rule (release 1.0 behaves so already).
+     - ``io_reset``, ``mesh_reg_reset``
+   * - E6
+     - New first stages named so that the crossing constraints miss them, and the new count missing from the sign-off's list of Gray counters.
+     - minor
+     - The first stages are ``u_regs.g_count_sync[k].u_sync_poisoned.stage[0]``. The ECO stage prints the number of first stages under the crossing bound before and after (16 more). The ECO's sign-off configuration lists ``u_io_tx.poisoned_count_gray``.
+     - ECO stage log; ``crossings``
+   * - E7
+     - First stages placed away from their second stages.
+     - minor
+     - Both stages of each new synchronizer are placed beside the second stage of the LINES_OUT synchronizer of the same bit.
+     - ECO record (placement)
+   * - E8
+     - Every new register on one or two clock leaves.
+     - minor
+     - A leaf takes at most 8 new registers.
+     - ``clock-report`` on the ECO layout
+   * - E9
+     - No free site in a filled layout.
+     - minor
+     - Fill cells are taken out before the new cells are placed and put back after routing. They are not part of the kept placement.
+     - ``frozen``
+   * - E10
+     - ``io_out_ready`` reaches a 16-bit incrementer in half an io period, and the port net of ``io_out_hdr[0]`` gains a load.
+     - minor
+     - The poisoned beat is registered first, so ``io_out_ready`` reaches one new gate. The header bit is taken from its register, not from the port net.
+     - ``slack``; ``electrical``
+   * - E11
+     - New nets undercounted, and the cell estimate unclear about the flops.
+     - minor
+     - The plan counts flops in its estimate and gives about 560 new nets.
+     - ``frozen`` figures

@@ -382,7 +382,10 @@ Controller interface
 Both directions use valid and ready. A beat is transferred in an io cycle in
 which valid and ready are both 1. A valid beat must stay unchanged until it is
 transferred. ``io_in_ready`` may depend on nothing but the IOC's own state,
-and ``io_out_valid`` never waits for ``io_out_ready``.
+and ``io_out_valid`` never waits for ``io_out_ready``. The one exception is a
+reset: a beat held on ``io_out`` is withdrawn without a transfer in the io
+cycle in which an io or mesh reset reaches the io side. It is never sent
+again and is not counted in LINES_OUT or POISONED.
 
 Request header
 ~~~~~~~~~~~~~~
@@ -703,6 +706,8 @@ or more cycles later, and ``reg_rdata`` is valid in that cycle. An access ends
 in the cycle in which ``reg_req`` and ``reg_ack`` are both 1. ``reg_req`` may
 stay at 1 to start the next access at once. Every access is acknowledged.
 Reads of unmapped addresses return zero and writes to them are ignored.
+A write takes effect at the clock edge at which ``reg_ack`` rises, and a read
+returns the values that the registers hold just before that edge.
 Address bits 1 and 0 are ignored, and so are the bits of ``reg_wdata`` above a
 register's fields.
 
@@ -745,11 +750,22 @@ register's fields.
      - PARAM
      - ro
      - bits 6:0 TRACKER_DEPTH
+   * - 0x20
+     - POISONED
+     - ro
+     - poisoned completion beats sent
 
 MODE_STATUS is STATUS bits 2 and 1. It matches MODE when both bits equal
 MODE bit 0. The counters are 32 bits wide, count from zero after a register
 reset and wrap. They may lag the events by a few reg cycles. LINES_IN counts
 every write line made visible, a write with no byte enable included.
+POISONED counts the completion beats that leave with ``ep`` set, each in the
+io cycle in which ``io_out_valid`` and ``io_out_ready`` are both 1. A read of
+POISONED includes every such beat that left at least six reg cycles before
+``reg_ack`` rises, and no beat that left after that edge. Note that QUIESCED
+does not mean that the controller has taken every completion, so compare
+POISONED with a count of your own once ``io_out_valid`` has been 0 for six
+reg cycles.
 
 .. list-table::
    :header-rows: 1
@@ -772,6 +788,9 @@ every write line made visible, a write with no byte enable included.
    * - 4
      - IO_RESET
      - ``rst_io_n`` was asserted while QUIESCED was 0
+   * - 5
+     - POISON_SENT
+     - a completion beat leaves with ``ep`` set; the bit is set in the reg cycle in which POISONED first counts the beat
 
 Quiesce and mode change
 -----------------------
@@ -827,6 +846,18 @@ A request accepted in the first io cycle after an io reset ends, and a register
 access in the first reg cycle after a register reset ends, are served
 normally.
 
+ERROR.POISON_SENT and POISONED are cleared by a register reset alone. A read
+of either in the first reg cycle after a register reset ends returns 0. A
+poisoned beat that leaves more than five reg cycles before ``rst_reg_n``
+rises is not counted, one that leaves more than five reg cycles after it
+rises is counted, and one in between may or may not be counted. An io reset
+or a mesh reset alone leaves both unchanged, and so do the two together
+while ``rst_reg_n`` stays high. The beats that such a reset withdraws or
+drops never leave, so they are not counted, and every poisoned beat that
+left before the reset is counted. A read in the first reg cycle after an io
+or mesh reset ends returns the values from before the reset, apart from
+beats that left less than six reg cycles before the read, as above.
+
 Requests that meet
 ------------------
 
@@ -859,6 +890,8 @@ Requests that meet
      - WbData with the owned line's write id; the line is no longer owned
    * - mode change
      - only under quiesce, as above
+   * - ERROR write that clears a bit at the edge at which an event sets it
+     - the bit stays 1
    * - each reset alone
      - as in Resets
 
@@ -876,3 +909,10 @@ for the earlier writes to become visible (about 37 mesh cycles). The combined
 rate is measured with bursts of 256 full-line writes alternating with four
 4 KB reads. Their sum is then at least 900 lines per 1000 mesh cycles, and
 each direction gets at least 400. A finer mix runs slower.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds ERROR bit 5 (POISON_SENT) and the POISONED counter at
+0x20. Nothing else that is seen at the ports or registers changes. Address
+0x20 read zero in release 1.0, and a write of ERROR bit 5 was ignored.
