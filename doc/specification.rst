@@ -123,15 +123,16 @@ remove them. Each counterexample is kept in ``tests/cases``.
   stage two or three has matched, or the line leaves twice.
 
 The models also fixed these orders. At the line store: snoop read, merge
-write, fill write, writeback read, merge read. At the tag macro: snoop read,
-tag buffer write, request lookup. Stage four takes the newest copy of the
-line: the merge being registered, then the merge write register, then the
-fill holding register, then the line store output. A stage-four hit frees the
-entry, drops a merge that has not started (that write asks for ownership
-again) and cancels a pending writeback. A fill or grant that arrives for an
-entry with a held snoop gives the entry up when its write id equals the
-snoop's, and answers the snoop RspI otherwise. A request to a line waits at the issue
-pointer while a RdCur for the line is in flight.
+write, fill write, merge read, writeback read. The pipeline model of
+``make model`` passes with this order in 1,356,719 states. At the tag macro:
+snoop read, tag buffer write, request lookup. Stage four takes the newest
+copy of the line: the merge being registered, then the merge write register,
+then the fill holding register, then the line store output. A stage-four hit
+frees the entry, drops a merge that has not started (that write asks for
+ownership again) and cancels a pending writeback. A fill or grant that
+arrives for an entry with a held snoop gives the entry up when its write id
+equals the snoop's, and answers the snoop RspI otherwise. A request to a
+line waits at the issue pointer while a RdCur for the line is in flight.
 
 Throughput
 ~~~~~~~~~~

@@ -331,20 +331,6 @@ begin
     storeBusy := true;
   end;
 
-  -- Read line for writeback
-  if b.writebackHold.valid & !storeBusy & !ioc.writebackOut
-     & (WRITEBACK_AFTER_MATCH | !SnoopHolds(b, b.writebackHold.index)) then
-    e := b.writebackHold.index;
-    data := b.lineStore[e];
-    assert data = reference[e] "R1: writeback lost a written byte";
-    ioc.writebackOut := true;
-    ClearEntry(ioc.entries[e]);
-    undefine reference[e];
-    undefine ioc.writebackHold;
-    ioc.writebackHold.valid := false;
-    storeBusy := true;
-  end;
-
   -- Register merge result
   if b.mergeRead.valid & mergeWriteFree then
     ioc.mergeWrite.valid := true;
@@ -364,6 +350,20 @@ begin
       ClearMerge(ioc.mergeHold);
       storeBusy := true;
     end;
+  end;
+
+  -- Read line for writeback
+  if b.writebackHold.valid & !storeBusy & !ioc.writebackOut
+     & (WRITEBACK_AFTER_MATCH | !SnoopHolds(b, b.writebackHold.index)) then
+    e := b.writebackHold.index;
+    data := b.lineStore[e];
+    assert data = reference[e] "R1: writeback lost a written byte";
+    ioc.writebackOut := true;
+    ClearEntry(ioc.entries[e]);
+    undefine reference[e];
+    undefine ioc.writebackHold;
+    ioc.writebackHold.valid := false;
+    storeBusy := true;
   end;
 
   -- Drain tag write buffer
