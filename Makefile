@@ -11,9 +11,9 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 SDC := constraints/ioc_full.sdc constraints/ioc_half.sdc constraints/ioc_shift.sdc
 
 .PHONY: all test ci bench lint model synth floorplan place picture equiv macro-hold-cells hold-cells pictures \
-        early check-floorplan check-floorplan-fault signoff clean
+        early check-floorplan check-floorplan-fault signoff signoff-1.0 clean
 
-all: handoff
+all: handoff eco1-handoff
 
 # Tool steps (synthesis, layout, simulation runs, equivalence)
 include tools/tools.mk
@@ -22,6 +22,8 @@ include tb/bench.mk
 include tools/fourstate.mk
 include tools/route.mk
 include model/murphi/model.mk
+include eco/eco.mk
+include tools/eco.mk
 
 # Lint the RTL with an open simulator
 lint:
@@ -32,14 +34,22 @@ lint:
 early: $(BUILD)/pnr/3_place.def
 	signoff run signoff/ioc.toml -j $(THREADS) --early $(BUILD)/pnr/3_place.def
 
-# Build the layout and its hand-off views, run the whole sign-off on them, then
-# the project's own checks, the simulations on the routed netlist; every one
+# Release 1.1: build release 1.0's layout, apply ECO 1 to it, build the hand-off
+# views of the ECO's layout, run the whole sign-off of the ECO's configuration,
+# then the project's own checks on the ECO's netlist and layout; every one
 # runs, and any failure fails the target
 SIGNOFF_SCRIPTS := xcheck scan-shift switch-sim check-floorplan clock-report macro-hold-cells hold-cells \
     handoff-sdc-compare handoff-arcs
 # SIGNOFF_FLAGS passes --record or --release to the sign-off
 SIGNOFF_FLAGS ?=
-signoff: handoff
+signoff: eco1-handoff
+	@status=0; signoff run signoff/ioc_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	exit $$status
+
+# Release 1.0 as it was signed off: its hand-off views, its whole sign-off and
+# the project's checks on its routed netlist
+signoff-1.0: handoff
 	@status=0; signoff run signoff/ioc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(ROUTE_DIR)/scan_chains.txt SWITCH_NETLIST=$(FINAL).v || status=1; \
