@@ -202,16 +202,25 @@ verdict "pin order" [expr {[llength $stray] == 0}] \
 
 # Signal layers, with only the supply above M7
 set upper_signal [lindex [split $signal_layers -] end]
+# Read the signal wires' layers from the DEF's net section, because the
+# database gives a routed wire no list of shapes
 set wired_high {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_routing} {
-            lappend wired_high [$net getName]
-            break
+set file [open $placed_def]
+set text [read $file]
+close $file
+set start [string first "\nNETS " $text]
+set end [string first "\nEND NETS" $text]
+if {$start >= 0 && $end > $start} {
+    set upper_layers [lmap layer [$tech getLayers] {
+        expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_routing ? [$layer getName] : [continue]}
+    }]
+    foreach record [split [string range $text $start $end] ";"] {
+        if {![regexp {^\s*-\s+(\S+)} $record -> name]} continue
+        foreach layer $upper_layers {
+            if {[regexp "(ROUTED|NEW)\\s+$layer\\s" $record]} {
+                lappend wired_high $name
+                break
+            }
         }
     }
 }
