@@ -32,7 +32,7 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sha256
 	done
 	@rm -rf $(ECO_SRC).next
 	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@.next
-	@cmp -s $@.next $@ && rm $@.next || mv $@.next $@
+	@if cmp -s $@.next $@; then rm $@.next; touch $@; else mv $@.next $@; fi
 	@echo "eco: patched copy in $(ECO_SRC), design in $@"
 
 eco1-src: $(ECO_DESIGN)
@@ -64,3 +64,14 @@ eco1-checks: eco1-handoff
 	    $(ECO_CHECK_ENV) $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
 	done; \
 	exit $$status
+
+# Picture of the region that the ECO changed, with the patch's cells highlighted
+.PHONY: eco1-pictures
+$(ECO_DIR)/route/eco1_region.png: $(ECO_DIR)/route/8_eco1.def flow/eco1_image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DIR)/route/8_eco1.def IMAGE_FILE=$@ ECO_PATCH=$(ECO_DIR)/patch/patch.tcl \
+	    $(OPENROAD) -no_splash -exit flow/eco1_image.tcl > $(ECO_DIR)/route/eco1_image.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/route/eco1_image.log; exit 1; }
+	@grep -E "^eco1-image: " $(ECO_DIR)/route/eco1_image.log
+
+eco1-pictures: $(ECO_DIR)/route/eco1_region.png
+	convert $< -resize 640x -colors 64 PNG8:runs/eco1-region.png

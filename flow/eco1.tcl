@@ -214,7 +214,7 @@ dict for {domain names} $new_by_domain {
         set left [lsearch -all -inline -not -exact $left $nearest]
     }
 
-    # Connect the run between the two flops, and the scan enable of the nearest flop
+    # Connect the run between the two flops
     set si [$after_flop findITerm SI]
     set previous [$si getNet]
     $si disconnect
@@ -223,21 +223,46 @@ dict for {domain names} $new_by_domain {
         [$inst findITerm SI] connect $previous
         dict set changed_nets [$previous getName] $previous
         set previous [[$inst findITerm QN] getNet]
-        set enable NULL
-        set enable_distance Inf
-        foreach flop [concat [lrange $flops [expr {max(0, $position - 40)}] [expr {$position + 40}]]] {
-            set other [$block findInst $flop]
-            set distance [eco_distance [eco_center $inst] [eco_center $other]]
-            if {$distance < $enable_distance} {
-                set enable [[$other findITerm SE] getNet]
-                set enable_distance $distance
-            }
-        }
-        [$inst findITerm SE] connect $enable
-        dict set changed_nets [$enable getName] $enable
     }
     $si connect $previous
     dict set changed_nets [$previous getName] $previous
+
+    # Give each group of new flops a scan enable leaf of its own, fed from
+    # the trunk net of the nearest release leaf, because the release leaves
+    # hold their full count of flops already
+    set groups [expr {([llength $order] + $scan_enable_leaf_size - 1) / $scan_enable_leaf_size}]
+    set group_size [expr {([llength $order] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $order]} {incr first $group_size} {
+        set group [lrange $order $first [expr {$first + $group_size - 1}]]
+        set points [lmap name $group { eco_center [$block findInst $name] }]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        set trunk NULL
+        set trunk_distance Inf
+        foreach flop [lrange $flops [expr {max(0, $position - 40)}] [expr {$position + 40}]] {
+            set other [$block findInst $flop]
+            set distance [eco_distance [list $x $y] [eco_center $other]]
+            if {$distance < $trunk_distance} {
+                set leaf [[$other findITerm SE] getNet]
+                set driver [$leaf getFirstOutput]
+                set trunk [expr {$driver eq "NULL" ? $leaf : [[[$driver getInst] findITerm A] getNet]}]
+                set trunk_distance $distance
+            }
+        }
+        set leaf_index [llength [dict keys $changed_nets eco1_scan_en_*]]
+        set net [odb::dbNet_create $block eco1_scan_en_$leaf_index]
+        set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_leaf_buffer] eco1_scan_en_leaf_$leaf_index]
+        [$buffer findITerm A] connect $trunk
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach name $group {
+            [[$block findInst $name] findITerm SE] connect $net
+        }
+        dict set changed_nets [$net getName] $net
+        dict set changed_nets [$trunk getName] $trunk
+        puts "eco1: scan enable leaf [$buffer getName] for [llength $group] $domain flops, fed from [$trunk getName]"
+    }
     dict set chains $index flops [linsert $flops [expr {$position + 1}] {*}$order]
     puts "eco1: [llength $order] $domain flops stitched into chain $index after [$before_flop getName]"
 }

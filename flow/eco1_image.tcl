@@ -12,20 +12,28 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $def_file
 source $patch_file
 
-# Highlight the cells of the patch
+# Keep the cells of the patch and the macros, so that the picture shows where
+# the new cells went among them
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set patch [dict create]
+foreach cell $eco_cells {
+    dict set patch [lindex $cell 0] 1
+}
 set xs {}
 set ys {}
-foreach cell $eco_cells {
-    set inst [$block findInst [lindex $cell 0]]
-    if {$inst eq "NULL"} {
-        error "eco1-image: [lindex $cell 0] is not in $def_file"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {![dict exists $patch [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        continue
     }
-    gui::highlight_inst [$inst getName] 0
     lassign [$inst getLocation] x y
     lappend xs $x
     lappend ys $y
+}
+if {[llength $xs] != [dict size $patch]} {
+    error "eco1-image: [llength $xs] of the [dict size $patch] cells of the patch are in $def_file"
 }
 
 # Frame the patch with a margin of 10 um
@@ -37,7 +45,7 @@ set area [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $margin) / 
               [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
 puts "eco1-image: [llength $eco_cells] cells of the patch in the area $area um"
 
-# Draw cells and the highlight, without supply, tracks or routing
+# Draw the cells without supply, tracks or routing
 set options [list -display_option [list "Misc/Detailed view" true]]
 foreach control {"Nets/Power" "Nets/Ground" "Tracks/Pref" "Tracks/Non Pref" "Nets/Signal" "Nets/Clock"} {
     lappend options -display_option [list $control false]
