@@ -8,7 +8,7 @@ ECO_START_ROUTE := build/route
 ECO_START := $(ECO_START_ROUTE)/7_eco
 ECO_SYNTH := $(ECO_SYN_DIR)/ioc.synth.v
 
-.PHONY: eco1-synth eco1-layout eco1-equiv
+.PHONY: eco1-synth eco1-layout eco1-xcheck-netlist
 
 # Resynthesize the patched RTL with the frozen script and constraints
 $(ECO_SYN_DIR)/synth.sha256: $(ECO_DESIGN)
@@ -61,3 +61,8 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def
 	@grep -E "^gds: " $(ECO_ROUTE)/8_eco1_gds.log
 
 eco1-layout: $(ECO_FINAL).gds
+
+# No control output unknown after reset, on the ECO's routed netlist in four states
+eco1-xcheck-netlist: $(ECO_FINAL).v $(CELL_MODELS)
+	$(call poppy_check,xcheck,$(SIM_DIR)/xcheck_eco1_netlist,xcheck_tb,\
+	    $(CELL_MODELS) $(MACRO_MODELS) $(ECO_FINAL).v tb/tb_clocks.sv tb/xcheck_tb.sv,,XCHECK)
