@@ -3,8 +3,11 @@ Integration notes
 
 The IOC is handed to the die top as a hard block: GDS, a LEF abstract,
 Liberty timing views at SS, TT and FF, the routed netlist, SPEF and the three
-mode SDCs. ``make handoff`` builds them from the routed database into
-``build/handoff`` (see Hand-off views below). Eight copies are placed on the I/O die, one for each x16
+mode SDCs. For release 1.1, ``make eco1-handoff`` (which ``make signoff``
+runs) builds them from the ECO's layout into ``build/eco1/handoff``, and
+``make handoff`` still builds release 1.0's views into ``build/handoff``
+(see Hand-off views below). The file names and contents are the same for
+both. Eight copies are placed on the I/O die, one for each x16
 root port, with the mesh pins facing the mesh stop (north) and the controller
 pins facing the PCIe controller (south).
 
@@ -223,8 +226,10 @@ through its clock switch to the earliest and the latest sink of the domain.
 Sinks are the clock pins of the registers and of the SRAM macros. Each figure
 is the arrival of the clock's rising edge with propagated clocks and the
 SDC's derates (0.95 early, 1.05 late), measured by ``make handoff-insertion``
-on the routed layout of this release, in one session for each mode and
-corner.
+on the ECO's layout of release 1.1 (with the variables of ``make
+eco1-handoff``), in one session for each mode and corner. The ECO added 37
+io and 97 reg sinks to release 1.0's leaves, and moved the latest reg
+arrival by 4.4 ps at SS; the mesh figures did not change.
 
 .. list-table::
    :header-rows: 1
@@ -248,19 +253,19 @@ corner.
    * - FULL
      - io
      - ``clk_io_g5``
-     - 1501
-     - 151.9
-     - 240.8
-     - 90.5
+     - 1538
+     - 152.1
+     - 240.9
+     - 90.6
      - 154.2
    * - FULL
      - reg
      - ``clk_reg``
-     - 361
-     - 125.7
-     - 168.8
-     - 74.6
-     - 103.9
+     - 458
+     - 126.5
+     - 173.2
+     - 75.3
+     - 106.0
    * - HALF
      - mesh
      - ``clk_mesh_half``
@@ -272,19 +277,19 @@ corner.
    * - HALF
      - io
      - ``clk_io_g4``
-     - 1501
-     - 157.5
-     - 244.7
-     - 94.3
-     - 156.7
+     - 1538
+     - 157.6
+     - 244.9
+     - 94.4
+     - 156.8
    * - HALF
      - reg
      - ``clk_reg``
-     - 361
-     - 125.7
-     - 168.8
-     - 74.6
-     - 103.9
+     - 458
+     - 126.5
+     - 173.2
+     - 75.3
+     - 106.0
    * - SHIFT
      - mesh
      - ``tclk``
@@ -296,7 +301,7 @@ corner.
    * - SHIFT
      - io
      - ``tclk``
-     - 1501
+     - 1538
      - 173.6
      - 262.0
      - 105.2
@@ -304,11 +309,11 @@ corner.
    * - SHIFT
      - reg
      - ``tclk``
-     - 361
-     - 131.3
-     - 171.3
-     - 78.2
-     - 105.6
+     - 458
+     - 132.1
+     - 175.7
+     - 78.9
+     - 107.6
 
 In the mesh and io domains the latest sink is a clock pin of the inbound
 buffer's SRAM ``u_ib_xbuf.u_data6`` (``rclk`` and ``wclk``). Every latest

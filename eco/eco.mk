@@ -58,11 +58,13 @@ ECO_CHECK_ENV = PLACED_DEF=$(ECO_DIR)/route/8_eco1.def CHAIN_FILE=$(ECO_DIR)/rou
 eco1-handoff: eco1-layout
 	@$(MAKE) --no-print-directory handoff $(ECO_LAYOUT_VARS)
 
-# The project's own checks on the ECO's netlist and layout; every one runs
+# The project's own checks on the ECO's netlist and layout; every one runs.
+# The four-state check runs on the patched RTL and on the routed netlist.
 eco1-checks: eco1-handoff
 	@status=0; for check in $(SIGNOFF_SCRIPTS); do \
 	    $(ECO_CHECK_ENV) $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco1-xcheck-netlist || status=1; \
 	exit $$status
 
 # Picture of the region that the ECO changed, with the patch's cells highlighted
