@@ -8,7 +8,7 @@ ECO_START_ROUTE := build/route
 ECO_START := $(ECO_START_ROUTE)/7_eco
 ECO_SYNTH := $(ECO_SYN_DIR)/ioc.synth.v
 
-.PHONY: eco1-synth eco1-layout eco1-xcheck-netlist
+.PHONY: eco1-synth eco1-layout eco1-xcheck eco1-xcheck-netlist
 
 # Resynthesize the patched RTL with the frozen script and constraints
 $(ECO_SYN_DIR)/synth.sha256: $(ECO_DESIGN)
@@ -62,7 +62,14 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def
 
 eco1-layout: $(ECO_FINAL).gds
 
-# No control output unknown after reset, on the ECO's routed netlist in four states
-eco1-xcheck-netlist: $(ECO_FINAL).v $(CELL_MODELS)
+# No control output unknown after reset, in four states, with the patched
+# reset bench: on the patched RTL and on the ECO's routed netlist
+ECO_XCHECK_TB := $(ECO_SRC)/tb/xcheck_tb.sv
+
+eco1-xcheck: $(ECO_DESIGN)
+	$(call poppy_check,xcheck,$(SIM_DIR)/xcheck_eco1,xcheck_tb,\
+	    $(ECO_RTL) $(MACRO_MODELS) tb/kit_cells.v tb/tb_clocks.sv $(ECO_XCHECK_TB),,XCHECK)
+
+eco1-xcheck-netlist: $(ECO_FINAL).v $(CELL_MODELS) $(ECO_DESIGN)
 	$(call poppy_check,xcheck,$(SIM_DIR)/xcheck_eco1_netlist,xcheck_tb,\
-	    $(CELL_MODELS) $(MACRO_MODELS) $(ECO_FINAL).v tb/tb_clocks.sv tb/xcheck_tb.sv,,XCHECK)
+	    $(CELL_MODELS) $(MACRO_MODELS) $(ECO_FINAL).v tb/tb_clocks.sv $(ECO_XCHECK_TB),,XCHECK)
