@@ -50,7 +50,7 @@ eco1-bench: $(ECO_DESIGN)
 # of release 1.0 in a make that points the layout variables at the ECO.
 ECO_LAYOUT_VARS = ROUTE_DIR=$(ECO_DIR)/route FINAL=$(ECO_DIR)/route/8_eco1 HANDOFF_DIR=$(ECO_DIR)/handoff
 ECO_CHECK_VARS = $(ECO_LAYOUT_VARS) SCAN_NETLIST=$(ECO_DIR)/route/8_eco1.v SCAN_CHAINS=$(ECO_DIR)/route/scan_chains.txt \
-    SWITCH_NETLIST=$(ECO_DIR)/route/8_eco1.v XCHECK_RTL="$(ECO_RTL)" XCHECK_CASE=_eco1 SCAN_CASE=_eco1 SWITCH_CASE=_eco1
+    SWITCH_NETLIST=$(ECO_DIR)/route/8_eco1.v SCAN_CASE=_eco1 SWITCH_CASE=_eco1
 ECO_CHECK_ENV = PLACED_DEF=$(ECO_DIR)/route/8_eco1.def CHAIN_FILE=$(ECO_DIR)/route/scan_chains.txt
 
 .PHONY: eco1-handoff eco1-checks
@@ -59,12 +59,12 @@ eco1-handoff: eco1-layout
 	@$(MAKE) --no-print-directory handoff $(ECO_LAYOUT_VARS)
 
 # The project's own checks on the ECO's netlist and layout; every one runs.
-# The four-state check runs on the patched RTL and on the routed netlist.
+# The four-state check runs with the patched reset bench, on the patched RTL
+# and on the routed netlist.
 eco1-checks: eco1-handoff
-	@status=0; for check in $(SIGNOFF_SCRIPTS); do \
+	@status=0; for check in $(filter-out xcheck,$(SIGNOFF_SCRIPTS)) eco1-xcheck eco1-xcheck-netlist; do \
 	    $(ECO_CHECK_ENV) $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco1-xcheck-netlist || status=1; \
 	exit $$status
 
 # Picture of the region that the ECO changed, with the patch's cells highlighted

@@ -15,3 +15,19 @@ ioc,setup_slack_ns,0.026707
 ioc,synth_cells,47229
 ioc,timed_endpoints,77478
 ioc,wire_length_um,633421
+ioc_eco1,bench_inbound_lines_per_kcycle,1000
+ioc_eco1,bench_outbound_lines_per_kcycle,1000
+ioc_eco1,bench_unaligned_lines_per_kcycle,929
+ioc_eco1,cell_area_um2,8927.95
+ioc_eco1,core_area_um2,29942
+ioc_eco1,die_area_um2,31080.8
+ioc_eco1,excepted_endpoints,1422
+ioc_eco1,exceptions,43
+ioc_eco1,hold_slack_ns,0.006727
+ioc_eco1,max_delays_ns,14.176
+ioc_eco1,period_ns,1.176
+ioc_eco1,power_mw,250.505
+ioc_eco1,setup_slack_ns,0.02454
+ioc_eco1,synth_cells,47695
+ioc_eco1,timed_endpoints,78225
+ioc_eco1,wire_length_um,638726
