@@ -179,22 +179,22 @@ steps per reg cycle and cell estimate, and found them right.
      - An io reset and a mesh reset that overlap inside the block clear the io count as if at power-on. The reg side then sees a mixed Gray code, adds up to 63 and sets POISON_SENT with no poisoned beat sent.
      - serious
      - The io count is cleared synchronously, and only when all three resets are asserted, by its own reset synchronizer of the power-on reset (``u_io_count_rst``). POISON_SENT is set only when a step is added.
-     - ``resets`` run; switching simulation
+     - ``io_reset``, ``mesh_reg_reset`` and ``mode_switch`` (each reset alone, with poisoned beats flowing). Overlapping io and mesh resets are not simulated; the clear's condition is read from the RTL.
    * - E2
      - Beats that leave in the last reg cycles of a register reset are counted after it, and the interface gave no bound for the window.
      - serious
      - The interface gives the window in port terms: a beat more than five reg cycles before ``rst_reg_n`` rises is not counted, one more than five after it is.
-     - ``resets`` run
+     - ``mesh_reg_reset``, ``mode_switch`` (register resets with poisoned beats flowing, first-cycle reads)
    * - E3
      - An ERROR write that clears bit 5 meets a new event in the same cycle, and the outcome was not stated.
      - serious
      - A write takes effect at the edge at which ``reg_ack`` rises, and a bit that an event sets at that edge stays 1 (Interface, Requests that meet).
-     - ``poison`` run
+     - ``multiline_read_poison``, ``io_reset``, ``mode_switch`` (rw1c). A clear at the very edge of an event is not aimed at, because the ports cannot place one there.
    * - E4
      - POISONED could not be checked exactly, because its lag had no bound and QUIESCED does not cover the controller queue.
      - serious
      - A read includes every poisoned beat that left six or more reg cycles before ``reg_ack`` rises. The testbench compares once ``io_out_valid`` has been 0 for six reg cycles.
-     - ``poison`` run
+     - every run: each read of POISONED is held to the six-cycle bound, and each quiesce compares exactly
    * - E5
      - A reset withdraws a beat held on ``io_out``, which the handshake rule did not allow.
      - minor

@@ -258,3 +258,31 @@ Not checked
 - ``doc/specification.rst`` gives the line store order as snoop read, merge
   write, fill write, writeback read, merge read. The tracker issues the merge
   read ahead of the writeback read.
+
+ECO 1 survivor 8
+----------------
+
+The whole sign-offs of ``signoff/ioc_eco1.toml`` drew one mutant into the
+new logic that no run caught: survivor 8 holds ``u_regs.poisoned_now[15]``
+at 1. The register side keeps the last synchronized count and adds the step
+between two samples, so a stuck top bit cancels out of every step but the one
+in which the source count's bit 15 changes. That step is 32,768 or more and
+is dropped, so POISONED ends a few counts low after the 32,768th poisoned
+beat. No run sent that many.
+
+The run ``multiline_read_poison`` now ends with a flood: it writes a 4 KB
+page with ``ep`` set, then reads it 513 times back to back in FULL, 32,832
+poisoned beats in 39 us of simulated time at line rate, and compares
+POISONED with the reference model at the quiesce that follows. The run went
+from 0.49 s to 1.66 s, and all twelve runs take about 8 s. On a copy of the
+patched RTL with the bit stuck at 1, the run fails::
+
+    ERROR 55810.421 ns: POISONED reads 33337, expected 33346 to 33346 (33346 poisoned beats sent)
+
+This run came after the release run of release 1.1, which signed off the
+bench without the flood (record "Release 1.1"). The sign-off's bench and
+mutant checks were then run on the bench with the flood
+(``signoff run signoff/ioc_eco1.toml --only bench,mutants``, 650 s at
+``-j 8``): bench 20 of 20 items, and every mutant of the draw over all
+modules caught, survivor 8 and survivor 16 included. Survivors 99 and 102
+remain, as for release 1.0.

@@ -108,7 +108,7 @@ diff -ruN a/model/ioc_ref.sv b/model/ioc_ref.sv
    endfunction
 diff -ruN a/tb/ioc_tb.sv b/tb/ioc_tb.sv
 --- a/tb/ioc_tb.sv	2026-12-21 14:59:01.934111985 +0000
-+++ b/tb/ioc_tb.sv	2026-12-21 17:45:23.030921441 +0000
++++ b/tb/ioc_tb.sv	2026-12-21 19:29:23.002623454 +0000
 @@ -16,12 +16,14 @@
    localparam bit [7:0] LINES_OUT = 8'h14;
    localparam bit [7:0] SNOOPS    = 8'h18;
@@ -331,7 +331,7 @@ diff -ruN a/tb/ioc_tb.sv b/tb/ioc_tb.sv
      end
      wait_done(20000, "random");
    endtask
-@@ -1074,6 +1223,110 @@
+@@ -1074,6 +1223,152 @@
      wait_done(8000, "multi-line: random");
    endtask
  
@@ -436,13 +436,55 @@ diff -ruN a/tb/ioc_tb.sv b/tb/ioc_tb.sv
 +      unquiesce();
 +    end
 +    controller.ready_pct = 100;
++    poison_flood(40'h00f0_0300);
 +    note($sformatf("poison log: %0d poisoned of %0d completion beats", controller.poisoned_beats, controller.beats_done));
++  endtask
++
++  // Send 32,800 poisoned beats back to back, enough for bit 15 of the synchronized count to change
++  // even with none sent before. Only a step across a multiple of 32,768 tests that bit.
++  task automatic poison_flood(line_t base);
++    int        reads = (32800 + 63) / 64;
++    int        sent = controller.poisoned_beats;
++    int        report = 8192;
++    longint    limit;
++    bit [31:0] first, last, data;
++
++    note($sformatf("poison log: flood of %0d poisoned 4 KB reads", reads));
++    for (int i = 0; i < 64; i++) write_full(base + i, 1);
++    wait_settled(4000, "poison log: flood lines");
++    check_poisoned("poison log: before the flood", first);
++
++    // Queue every read
++    for (int i = 0; i < reads; i++) controller.read({base, 6'd0}, 4096);
++
++    // Read POISONED under the flood now and then
++    limit = fabric.cycle + 2 * 64 * reads;
++    while (!controller.done() && fabric.cycle < limit) begin
++      wait_mesh(1);
++      if (controller.poisoned_beats - sent >= report) begin
++        reg_read(POISONED, data);
++        note($sformatf("poison log: %0d flood beats sent, POISONED %0d", controller.poisoned_beats - sent, data));
++        report += 8192;
++      end
++    end
++    wait_done(4000, "poison log: flood");
++
++    // Compare the count after the flood
++    quiesce("poison log: flood");
++    check_poisoned("poison log: after the flood", last);
++    if (last - first != controller.poisoned_beats - sent)
++      error($sformatf("poison log: POISONED moved from %0d to %0d over a flood of %0d poisoned beats", first, last,
++                      controller.poisoned_beats - sent));
++    if (poisoned_count() < 32800)
++      error($sformatf("poison log: only %0d poisoned beats since power-up after the flood", poisoned_count()));
++    expect_reg(ERROR, POISON_SENT, POISON_SENT, "POISON_SENT after the flood");
++    unquiesce();
 +  endtask
 +
    // Unaligned write stream
  
    task automatic test_unaligned_write();
-@@ -1162,6 +1415,9 @@
+@@ -1162,6 +1457,9 @@
        expect_errors(IO_RESET, "io reset with completions queued");
      end
  
@@ -452,7 +494,7 @@ diff -ruN a/tb/ioc_tb.sv b/tb/ioc_tb.sv
      note("io reset: while quiesced");
      quiesce("io reset");
      clocks.rst_io_n = 0;
-@@ -1214,6 +1470,9 @@
+@@ -1214,6 +1512,9 @@
        expect_errors(MESH_RESET, "mesh reset in mid-traffic");
      end
  
@@ -462,7 +504,7 @@ diff -ruN a/tb/ioc_tb.sv b/tb/ioc_tb.sv
      note("register reset: traffic running");
      fabric.snoop_targets.delete();
      for (int i = 0; i < 8; i++) fabric.snoop_targets.push_back(base + 128 + i);
-@@ -1256,6 +1515,11 @@
+@@ -1256,6 +1557,11 @@
      if (data < snoops_answered() - snoops_after || data > snoops_answered() - snoops_at_reset)
        error($sformatf("SNOOPS reads %0d after a register reset, %0d to %0d answered since", data,
                        snoops_answered() - snoops_after, snoops_answered() - snoops_at_reset));
@@ -474,7 +516,7 @@ diff -ruN a/tb/ioc_tb.sv b/tb/ioc_tb.sv
    endtask
  
    // Mode switches
-@@ -1354,6 +1618,29 @@
+@@ -1354,6 +1660,29 @@
      credit_probe(place);
    endtask
  
@@ -504,7 +546,7 @@ diff -ruN a/tb/ioc_tb.sv b/tb/ioc_tb.sv
    task automatic test_mode_switch();
      bit [31:0] data;
      line_t     base = 40'h00c0_1000;
-@@ -1374,6 +1661,7 @@
+@@ -1374,6 +1703,7 @@
  
      note("mode switch: register reset in HALF");
      switch_mode(1, "mode switch 5");
@@ -512,7 +554,7 @@ diff -ruN a/tb/ioc_tb.sv b/tb/ioc_tb.sv
      fabric.snoop_every = 19;
      traffic(base, 120);
      wait_mesh(100);
-@@ -1441,17 +1729,32 @@
+@@ -1441,17 +1771,32 @@
      return value;
    endfunction
  
@@ -555,7 +597,7 @@ diff -ruN a/tb/ioc_tb.sv b/tb/ioc_tb.sv
        "workload":          test_workload();
        "random":            test_random();
        "merge_snoop":       test_merge_snoop();
-@@ -1460,13 +1763,38 @@
+@@ -1460,13 +1805,38 @@
        "read_snoop":        test_read_snoop();
        "producer_consumer": test_producer_consumer();
        "multiline_read":    test_multiline_read();
