@@ -123,8 +123,22 @@ of each.
      - 62,086; 6,880 hold cells
      - 8,836 (sign-off)
 
+   * - ``8_eco1`` (ECO 1, the poisoned completion log, on release 1.0's
+       layout)
+     - ECO 1 patch (release 1.0's RTL ca175e2 patched; flow 926d634)
+     - ECO, GDS, hand-off views, whole sign-off: SIGNOFF PASS
+     - +24.5 (sign-off, SS)
+     - 0
+     - +6.7 (sign-off, FULL at FF)
+     - 0 (incremental)
+     - 0
+     - 62,742; 656 cells added by the ECO
+     - 8,928 (sign-off)
+
 The routed rows from ``ports`` to the first ``eco`` are recorded in
 ``first-signoff.rst``, and the last in the records "Hold cells by class,
 flow against sign-off, and the thinnest setup path" and "Release 1.0", with
-each sign-off miss, its cause and its fix. ``signoff.csv`` holds the main
-figures of the last whole run, written by ``signoff run --record``.
+each sign-off miss, its cause and its fix. The ECO's row is recorded in
+"ECO 1, poisoned completion log" and "Release 1.1". ``signoff.csv`` holds
+the main figures of the last whole run of each configuration (``ioc`` and
+``ioc_eco1``), written by ``signoff run --record``.
