@@ -196,3 +196,14 @@ figures, from the estimate above and before the first ECO run.
      - 1,200 or fewer
      - about 560 new nets, 32 read data inputs, the existing nets that gain
        a load, the clock leaves, the scan hops and the scan enable leaves
+
+Outcome
+-------
+
+The ECO added 656 cells (539 of the patch, five scan enable leaf buffers
+and 112 from repair) and routed 934 nets again, and moved, removed or
+resized no release 1.0 cell. Release 1.1's release run signed it off with
+all four goals met (records "ECO 1, poisoned completion log" and "Release
+1.1"). Two things went differently from this plan: the new chain flops got
+scan enable leaves of their own, because the release leaves were full, and
+repair held every release net that the patch does not touch.

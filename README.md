@@ -12,77 +12,93 @@ in three modes (FULL, HALF and SHIFT) at SS 0.63 V 100 C, TT and FF.
 
 The picture shows the placed layout of release 1.0: the outbound and inbound
 crossing buffers in two rows of mirrored macro pairs, the line store macros
-in the north corners and the tag macro between them. The routed layout
-after its ECO is in [runs/routed.png](runs/routed.png).
+in the north corners and the tag macro between them. The routed layout is in
+[runs/routed.png](runs/routed.png), and the cells that ECO 1 added for
+release 1.1 are drawn among the macros in
+[runs/eco1-region.png](runs/eco1-region.png).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the annotated tag `v1.0`. Its build inputs (RTL, testbench,
-constraints, flow, scripts and sign-off configuration) are those of commit
-7ecefa0; the commits after it change only documents: this README, the
-integration notes and the records in `runs/`. The release run
-([release 1.0](runs/release-1.0.rst)) cloned the repository at 7ecefa0 into
-a new folder with an empty `build/` and ran `make handoff`, then
-`make signoff SIGNOFF_FLAGS=--record`: the whole sign-off with `--record`,
-then the project's own checks on the routed netlist.
+| release | commit | what it is | sign-off |
+|---|---|---|---|
+| 1.1 | 477e499 | release 1.0's layout with ECO 1, the poisoned completion log | [release 1.1](runs/release-1.1.rst) |
+| 1.0 | bf214bb | the layout `eco` of commit 7ecefa0; the commits after 7ecefa0 up to bf214bb change documents only | [release 1.0](runs/release-1.0.rst) |
 
-**The release run gave SIGNOFF PASS.** Its whole sign-off passed 28 checks,
-with none failed or pending, in FULL, HALF and SHIFT at SS, TT and FF
-(`frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not
-applicable), and wrote [runs/signoff.csv](runs/signoff.csv). Every project
-check after it passed. A first try with `SIGNOFF_FLAGS="--record --release"`
-stopped at once with `SIGNOFF ERROR`, because the sign-off takes the two
-flags only in separate runs.
+The repository holds no tags. To mark a release, tag its commit, for
+example `git tag -a v1.1 477e499 -m "Release 1.1"` and
+`git tag -a v1.0 bf214bb -m "Release 1.0"`. Release 1.0 stays buildable from
+every later commit: `make handoff` builds its layout and views into
+`build/route` and `build/handoff`, and `make signoff-1.0` signs it off with
+`signoff/ioc.toml`.
 
-**The release bars passed.** In the same clone, brought to the tagged commit
-(where `make` found every stage up to date), `signoff run signoff/ioc.toml
---release` gave SIGNOFF PASS: 29 checks passed with none failed or pending,
-and `record` found each of the 16 figures equal to those in
-[runs/signoff.csv](runs/signoff.csv) ([release 1.0](runs/release-1.0.rst)).
+## Release 1.1
 
-The RTL is frozen at commit ca175e2 ([RTL freeze](runs/rtl-freeze.rst)),
-with a die of 196.776 x 157.950 um (31,080.8 um2, the outline goal's limit
-being 31,081) and a core of 193.536 x 154.710 um.
+Release 1.1 is release 1.0 with one functional change, made as an ECO on
+release 1.0's routed layout so that the die top keeps the block's pins,
+outline and placed cells ([poisoned completion log](doc/eco_poison_log.rst)):
+
+- ERROR bit 5, POISON_SENT (rw1c), is set when a completion beat leaves on
+  the controller interface with `ep` set.
+- POISONED, a read-only 32-bit counter at 0x20, counts those beats.
+- Nothing else that is seen at the ports or registers changes
+  ([interface](doc/interface.rst), "Changes in release 1.1").
+
+The RTL, the reference model and the testbench change only as patches in
+`eco/poison_log/`, which make applies to a copy in `build/eco1/src`. The
+frozen RTL, flow, scripts and constraints are release 1.0's. The layout ECO
+(`make eco1-layout`, [ECO record](runs/eco1.rst)) resynthesizes the patched
+copy, adds the cells that release 1.0's layout lacks (656 in
+all, 134 of them flops) in free sites, hangs the new flops on
+release 1.0's clock leaves, stitches them into the io and reg chains, repairs
+with new cells alone and routes the touched nets again. No release 1.0 cell
+moved, was removed or changed size.
+
+`make signoff` builds release 1.0's layout, applies the ECO, builds the
+hand-off views of the ECO's layout in `build/eco1/handoff`, runs the whole
+sign-off of `signoff/ioc_eco1.toml` (with `SIGNOFF_FLAGS` added) and then
+the project's own checks on the ECO's netlist and layout.
+
+**The release run gave SIGNOFF PASS with the release bars.** A fresh clone with an empty `build/` built release 1.0's layout and the ECO, and `make signoff THREADS=13 SIGNOFF_FLAGS=--release` at commit 477e499 then ran the whole sign-off of `signoff/ioc_eco1.toml` with `--release`: 30 checks passed with none failed or pending (`antenna`, `rebuilt`, `levels` and `faults` not applicable), `frozen` found no change to release 1.0's ports, pins, pin order, outline or placement, and `record` found all 18 items within 2% of [runs/signoff.csv](runs/signoff.csv). Every project check after it passed. The run and the two whole runs before it are in [release 1.1](runs/release-1.1.rst).
 
 ## Targets
 
-"Release run" is the whole sign-off of the release run above, and "release
-checks" are the project's own checks that `make signoff` ran after it, both
-on the layout `eco` of commit 7ecefa0. Every other row names its run and the
-commit it ran on.
+"Release run" is the whole sign-off of release 1.1's release run, and
+"release checks" are the project's own checks that `make signoff` ran after
+it, both on the ECO's layout `8_eco1` of commit 477e499. Every other
+row names its run and the commit it ran on.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| inbound throughput, lines per 1000 mesh cycles | 1000 or more | 1000 | release run `bench`, `goals` | 7ecefa0 |
-| outbound throughput, lines per 1000 mesh cycles | 1000 or more | 1000 | release run `bench`, `goals` | 7ecefa0 |
-| both directions at once | 900 in total, 400 each | 923 (434 in, 489 out) | release run `bench`, run `workload` | 7ecefa0 |
-| unaligned writes, lines per 1000 mesh cycles | 900 or more (testbench bound) | 929 | release run `bench` | 7ecefa0 |
-| cells (ceiling 100,000) | about 50,000 | 47,229 synthesized; 62,086 placed on the routed layout with scan, trees, port buffers and 6,880 hold cells (8,835.7 um2, 60.4% of the core with the macros) | release run `size`, `placement` | 7ecefa0 |
-| tracker depth | 40 to 64, nearest 50,000 cells | 64 | [first synthesis](runs/first-synthesis.rst) | 1d30fc5 |
-| starting utilization | 56% | 56.06% (56.52% with taps) | release checks `check-floorplan` | 7ecefa0 |
-| outline | 1.25:1 | core 193.536 x 154.710 um (1.251:1), die 196.776 x 157.950 um, 31,081 um2 | release run `placement`, `goals`; release checks `check-floorplan` | 7ecefa0 |
-| SLVT share | 35% or less | 2.7% (1,654 of 62,086 cells of the routed netlist) | [release 1.0](runs/release-1.0.rst), counted on the release run's netlist | 7ecefa0 |
-| setup at SS, ideal clocks, after placement | 0 ps or better | FULL +56.3 ps mesh, +59.1 ps io; HALF +737.8 ps mesh, +529.1 ps io | release run, placement stage of `make handoff` | 7ecefa0 |
-| setup and hold after routing, every mode, SS, TT and FF | 0 ps or better | 63 of 63 items passed: setup +26.7 ps in FULL at SS (`io_out_ready` to `u_ob_xbuf.read_drop`), +365.5 ps in HALF and SHIFT; hold +11.0 ps in FULL at FF, +11.7 ps in HALF and +12.8 ps in SHIFT at FF | release run `slack` | 7ecefa0 |
-| insertion delay, every domain and mode | 350 ps or less | at most 320.4 ps (mesh, SHIFT at SS) | release checks `clock-report` | 7ecefa0 |
-| clock skew, macro pins counted | 80 ps or less | at most 57.4 ps (io at SS); 48.5 ps mesh, 17.3 ps reg | release checks `clock-report` | 7ecefa0 |
-| hold cells (design review R15) | 9,000 or fewer | 6,880 (461.5 um2): macro 2,800, scan 475, port 2,504, register 268, other 833; 2,795 ahead of macro inputs | release checks `hold-cells`, `macro-hold-cells`; [hold cells](runs/hold-cells.rst) | 7ecefa0 |
-| slew, capacitance, fanout, port buffers | no miss | 19 of 19 items passed: worst slew 273.8 ps of 320 (the `scan_en` tree), worst load 13.2 fF of 23.0; every data port buffered | release run `electrical` | 7ecefa0 |
-| router markers, antennas | none | 0 and 0 at routing and in the ECO; 0 router violations, opens and shorts at sign-off | release run `routing`; ECO stage of `make handoff` | 7ecefa0 |
-| DRC (kit deck) and LVS | no class beyond a stock block's | DRC: no marker in a rule that stock blocks keep (258 rules, on 64 of the die's 320 windows, as the check draws them); LVS: 7 of 7 items, every pin on its net (no device extraction: the kit has no LVS deck) | release run `drc`, `lvs` | 7ecefa0 |
-| static IR drop, per rail | 3% (21 mV) or less | 1.93% (13.5 mV) VDD, 2.17% (15.2 mV) VSS, at the tag macro | release run `ir` | 7ecefa0 |
-| power on the workload, FULL at TT | reported | 250.4 mW, of which 235.7 mW in the macros (their Liberty power and the specification's figure) and 3.1 mW leakage | release run `power` | 7ecefa0 |
-| switching simulation, 100 round trips | passes, with snoop hits | passes on the routed netlist: 2,593 snoops, 791 RspFwd | release checks `switch-sim` | 7ecefa0 |
-| scan shift through all 16 chains | passes | passes on the routed netlist, 300 of 300 bits on every chain | release checks `scan-shift` | 7ecefa0 |
-| no unknown control output after reset, four states | passes | passes: 783 mesh, 921 io and 90 reg cycles, 0 unknown outputs | release checks `xcheck` | 7ecefa0 |
-| line and branch coverage | 90% | 99.7% of lines, 98.2% of branches | release run `coverage` | 7ecefa0 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; survivors 16, 99 and 102 with their arguments in [verification gaps](runs/verification-gaps.rst) | release run `mutants` | 7ecefa0 |
-| gate-level runs, synthesized and final netlists | every run passes | 24 of 24: twelve runs on each netlist, each from three random starts and from all ones | release run `gatesim` | 7ecefa0 |
-| equivalence | proved | final netlist equal to the synthesized one, and that to the RTL (with `scan_en` at 0) | release run `equiv`, `rtl`; placed netlist in CI | 7ecefa0 |
-| crossings, constraints, exceptions, clocks | no miss | crossings 13 of 13 (467 crossings), sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3, clocks 27 of 27 | release run | 7ecefa0 |
-| stand-alone SDCs | same slack as the project's SDCs | 0 differences in 42 rows; the comparison fails on a file with one port budget removed | release checks `handoff-sdc-compare`; `make handoff-sdc-compare-fault` after the release run | 7ecefa0 |
-| Liberty views | every pin, clock and arc | nine views, 0 failures; the check fails on a view with one hold arc removed | release checks `handoff-arcs`; `make handoff-arcs-fault` after the release run | 7ecefa0 |
-| CI on a clean clone | about 20 minutes | 859 s, 14 of 14 steps passed, on 7 of the 15 cores while the release build ran on the other 8 | `HOME=$(mktemp -d) taskset -c 8-14 bash .ci/run` in a clean clone | 7ecefa0 |
+| POISONED and ERROR.POISON_SENT | as the interface states | every rule checked in the patched bench: exact count at each quiesce in FULL, HALF and on `tclk`, the six-cycle lag on every read, rw1c, each reset alone in mid-traffic, first reads after each reset; nine planted faults each caught | release run `bench`; runs of `make eco1-bench` | 477e499 |
+| inbound throughput, lines per 1000 mesh cycles | 1000 or more | 1000 | release run `bench`, `goals` | 477e499 |
+| outbound throughput, lines per 1000 mesh cycles | 1000 or more | 1000 | release run `bench`, `goals` | 477e499 |
+| unaligned writes, lines per 1000 mesh cycles | 900 or more (testbench bound) | 929 | release run `bench` | 477e499 |
+| both directions at once | 900 in total, 400 each | 923 (434 in, 489 out) | release 1.0's run `workload`; the ECO changes no path of the data | 7ecefa0 |
+| cells (ceiling 100,000) | about 50,000 | 47,695 synthesized (release 1.0: 47,229); 62,742 placed on the routed layout, 656 of them added by the ECO (8,927.9 um2, 60.7% of the core with the macros) | release run `size`, `placement`, `frozen` | 477e499 |
+| ECO goals | cells added 800 or fewer, none moved or removed, nets rerouted 1,200 or fewer | 656 added, 0 moved, 0 removed, 0 resized, 934 nets rerouted | release run `frozen`, `goals` | 477e499 |
+| pins, pin order, outline, placement of release 1.0 | unchanged | 0 changes in each | release run `frozen` | 477e499 |
+| starting utilization | 56% | 56.06% (56.52% with taps), release 1.0's floorplan | release checks `check-floorplan` | 477e499 |
+| outline | 1.25:1 | core 193.536 x 154.710 um (1.251:1), die 196.776 x 157.950 um, 31,081 um2 | release run `placement`, `goals` | 477e499 |
+| SLVT share | 35% or less | 2.6% (1,654 of 62,742 cells of the ECO's routed netlist); the ECO added no SLVT cell | count of the `_SL` cells in `8_eco1.v` of the release run | 477e499 |
+| setup and hold after routing, every mode, SS, TT and FF | 0 ps or better | 63 of 63 items passed: setup +24.5 ps in FULL at SS (`io_out_ready` to `u_ob_xbuf.read_drop`, release 1.0 +26.7 ps), +365.5 ps in HALF and SHIFT; hold +6.7 ps in FULL at FF (a new scan hop into a synchronizer of the poisoned count, release 1.0 +11.0 ps), +6.7 ps in HALF and +6.7 ps in SHIFT at FF | release run `slack` | 477e499 |
+| insertion delay, every domain and mode | 350 ps or less | at most 320.4 ps (mesh, SHIFT at SS) | release checks `clock-report` | 477e499 |
+| clock skew, macro pins counted | 80 ps or less | at most 57.4 ps (io at SS); 48.5 ps mesh, 20.0 ps reg | release checks `clock-report` | 477e499 |
+| hold cells (design review R15) | 9,000 or fewer | 6,987 (468.4 um2): macro 2,800, scan 550, port 2,504, register 291, other 842; 2,795 ahead of macro inputs (release 1.0: 6,880) | release checks `hold-cells`, `macro-hold-cells` | 477e499 |
+| slew, capacitance, fanout, port buffers | no miss | 19 of 19 items passed; every data port buffered, `reg_wdata[5]` by the ECO | release run `electrical` | 477e499 |
+| router markers, antennas | none | 0 and 0 in the ECO; 0 router violations, opens and shorts at sign-off | release run `routing`; ECO stage | 477e499 |
+| DRC (kit deck) and LVS | no class beyond a stock block's | DRC: no marker in a rule that stock blocks keep (on 64 of the die's 320 windows, as the check draws them); LVS: 7 of 7 items (no device extraction: the kit has no LVS deck) | release run `drc`, `lvs` | 477e499 |
+| static IR drop, per rail | 3% (21 mV) or less | 2.17% (15.2 mV) worst rail, at the tag macro, as in release 1.0 | release run `ir` | 477e499 |
+| power on the workload, FULL at TT | reported | 250.5 mW, of which 235.7 mW in the macros and 3.1 mW leakage (release 1.0: 250.4 mW) | release run `power` | 477e499 |
+| switching simulation, 100 round trips | passes, with snoop hits | passes on the ECO's routed netlist: 2,593 snoops, 791 RspFwd | release checks `switch-sim` | 477e499 |
+| scan shift through all 16 chains | passes | passes on the ECO's routed netlist, io chain 1 at 760 flops and reg chain 2 at 380 | release checks `scan-shift` | 477e499 |
+| no unknown control output after reset, four states | passes | passes on the patched RTL and on the ECO's routed netlist, with POISONED read | release checks `eco1-xcheck`, `eco1-xcheck-netlist` | 477e499 |
+| line and branch coverage | 90% | 99.7% of lines, 98.0% of branches, of the patched RTL | release run `coverage` | 477e499 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control, on the patched RTL; survivors 8, 99 and 102. With the flood run of commit 92efdbf, every mutant of the draw over all modules is caught (`--only bench,mutants`) | release run `mutants` | 477e499 |
+| gate-level runs, synthesized and final netlists | every run passes | 24 of 24: twelve runs of the patched bench on each netlist | release run `gatesim` | 477e499 |
+| equivalence | proved | the ECO's netlist equal to the resynthesized patched RTL, and to the patched RTL (with `scan_en` at 0) | release run `equiv`, `rtl` | 477e499 |
+| crossings, constraints, exceptions, clocks | no miss | crossings 13 of 13 (489 crossings, 467 in release 1.0), sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3, clocks 27 of 27 | release run | 477e499 |
+| stand-alone SDCs and Liberty views | same slack as the project's SDCs; every pin, clock and arc | 0 differences in 42 rows; nine views, 0 failures | release checks `handoff-sdc-compare`, `handoff-arcs` | 477e499 |
+| CI on a clean clone | about 20 minutes | CI_PENDING | CI_PENDING | CI_PENDING |
 
 Figures that rest on the SRAM macros use their typical-only Liberty views
 with a 10% derate, so they are estimates; the macros' power is the figure
@@ -90,52 +106,50 @@ that the specification gives for each.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
 
-- Hold cells: 6,880 on the routed layout against 10,496 before and the
-  plan's 9,000, counted by class with the cause of each
-  ([hold cells](runs/hold-cells.rst)). The chains are ordered by clock leaf
-  once the tree is built (scan hops between leaves 5,176 to 804), and each
-  repair stage's margin comes from the measured gap between the flow's
-  timing and sign-off's.
-- The thinnest setup path, `io_out_ready` to `u_ob_xbuf.read_drop`, read
-  stage by stage: +3.1 ps before, +26.7 ps now at sign-off, with no hold cell
-  on the port's trunk.
-- The switching simulation carries owned lines with partial writes and
-  poison across every switch and gets 791 RspFwd from 2,593 snoops.
-- Mutant survivor 106 (`u_merge.read_turn`) and 15 (a `mesh_wdat` reset
-  bit) are caught by the testbench; the line store's port sharing and each
-  user's worst wait are stated in the microarchitecture ("Line store port").
-- CI runs independent steps side by side (859 s on a clean clone); the
-  synthesis and layout stamps are safe for two makes side by side; the
-  testbenches share one clock and reset module, and the clock-domain
-  tracing of the layout scripts is in one place.
-- Hand-off: stand-alone SDCs for each mode with their comparison, the nine
-  Liberty views with their arc check, the LEF abstract's blockages, the
-  insertion, budget and IR tables of the [integration notes](doc/integration.rst).
+- The poisoned completion log, as an ECO on release 1.0's layout, with its
+  plan reviewed before the RTL was written ([design review](doc/design_review.rst),
+  "Review of ECO 1": four serious and seven minor findings, each fixed in
+  the plan and the interface) and signed off in its own configuration
+  `signoff/ioc_eco1.toml` ([ECO 1](runs/eco1.rst), [release 1.1](runs/release-1.1.rst)).
+- The line store order: the pipeline model passes with the RTL's order
+  (merge read ahead of writeback read, 1,356,719 states), so the
+  specification now gives that order and names the run.
+- Releases are named by commit, with the command that tags them.
+- The floorplan check reads a routed DEF: its layer check used a database
+  method that does not exist and had only ever read placed designs.
 
 Open, each with its reason:
 
+- Mutant survivor 8 (`u_regs.poisoned_now[15]` stuck at 1) is in the new
+  logic. It shows only when the poisoned count crosses a multiple of 32,768,
+  and the bench of the release run sends fewer poisoned beats. Commit 92efdbf adds a flood of 32,832 poisoned beats to the run `multiline_read_poison`, which catches it, and the sign-off's mutant check on that bench caught every mutant of the draw over all modules ([verification gaps](runs/verification-gaps.rst), "ECO 1 survivor 8"). That bench came after the release run and is not part of it.
 - Mutant survivors 99 and 102 (the tracker's `list_index` and `queue_index`
-  reset) stay survivors in the sign-off's count: the argument that no output
-  can see them, and a cross-check run, are in
-  [verification gaps](runs/verification-gaps.rst). Survivor 16 is caught only
-  by the `scan_clock` run, which runs in `make bench` and CI because the
-  sign-off reads at most 12 runs.
+  reset) stay survivors in the sign-off's count, with the argument that no
+  output can see them and a cross-check run in
+  [verification gaps](runs/verification-gaps.rst). Survivor 16 is now caught
+  by the sign-off itself, because the ECO's bench lists `scan_clock` among
+  its twelve runs.
+- The release run's `make signoff` did not start from an empty `build/`:
+  the same fresh clone built release 1.0's layout and the ECO at the two
+  earlier commits, whose inputs to those stages are unchanged, and make
+  found them up to date ([release 1.1](runs/release-1.1.rst)).
 - The hold cells of the macro (2,800) and port (2,504) classes stay, with
-  their causes in [hold cells](runs/hold-cells.rst): the SRAM views' 50 ps
-  of hold, and port budgets counted from the mean arrival at the port
-  registers.
-- The specification's section on orders lists the line store's writeback
-  read ahead of the merge read; the tracker issues the merge read first, as
-  the microarchitecture states. The specification was left as it is.
+  their causes in [hold cells](runs/hold-cells.rst). The ECO's new io flops
+  took 2.2 ps of hold from the `io_in` port paths on their leaves.
+- The sign-off lists the hold false paths into synchroniser first stages
+  and the crossing bounds (`constraints/crossings.sdc`) as exceptions that
+  need the project's proof or assertion, as it did for release 1.0; the
+  ECO's 16 new first stages fall under the same lines.
+- LINES_OUT's io count is still cleared when the io and mesh resets
+  overlap (design review E1 found this for the new count, which now clears
+  only at power-on); release 1.0's counter was not changed.
 - The stand-alone SDCs choose their reference registers before the SPEF is
-  read, so they may name other registers than sign-off chooses on extracted
-  wires.
-- Two makes side by side share the stamps safely, but nothing stops them
-  from running the same layout stage at once.
-- The testbench files still repeat the IOC port list and the register
+  read, and two makes side by side can still run the same layout stage at
+  once. The testbench files still repeat the IOC port list and the register
   addresses.
+
 
 ## Known limits
 
@@ -147,62 +161,70 @@ Open, each with its reason:
 - The GDS holds each macro as an empty cell of its LEF size, because the kit
   ships no layout for them.
 - The DRC runs on the windows that the sign-off draws (64 of the die's 320),
-  not on the whole die.
+  not on the whole die, and need not cover the ECO's cells.
 - The kit has no device-level LVS deck. LVS compares the layout's pins and
   nets with the netlist and extracts no devices.
 - The switching simulation runs on the routed netlist without delays, so it
   checks the clock switches' logic and the traffic across each switch, not
   their timing; timing is the sign-off's.
-- The layout flow extracts one RC corner, and sign-off extracts its own. The
-  sign-off reads the 160 nm wires of the clock ports at the layers' default
-  width, and so reads hold up to 9.6 ps worse than the flow at the io inputs
-  and macro pins in SHIFT; the ECO keeps that as margin
-  ([hold cells](runs/hold-cells.rst)).
+- The layout flow extracts one RC corner, and sign-off extracts its own, and
+  reads hold a few ps worse. The ECO's new scan hops were repaired to the
+  flow's 12 ps and sign-off reads +6.7 ps on the worst of them.
 - The static IR drop is measured at 0.70 V with the FULL workload's power at
-  TT, and the macros' power is the fixed figure of the specification.
+  TT, and the macros' power is the fixed figure of the specification. The
+  workload sends no poisoned completion.
 
 ## Using the repository
 
 You need the project's sign-off command (`signoff`), the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
-Verilator, OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. The protocol models need the Debian package `rumur`.
+Verilator, OpenROAD, KLayout, GNU patch and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`. The protocol models need the Debian
+package `rumur`.
 
 Make `build/` a link to a folder outside the checkout first, for example
 `ln -s /var/cache/flugelhorn/build build`.
 
 | command | what it does |
 |---|---|
-| `make ci` | runs `.ci/run`: the sign-off's lock, design, bench, coverage and mutant checks, the testbench, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off and the floorplan checks |
-| `make bench` | the thirteen testbench runs in Verilator: the sign-off's twelve and `scan_clock` |
+| `make ci` | runs `.ci/run`: for release 1.0 and for ECO 1, the sign-off's lock, design, bench, coverage and mutant checks and the testbench runs; for release 1.0, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off, the floorplan checks, scan shift and the switching simulation |
+| `make signoff` | release 1.1: release 1.0's layout, ECO 1, the ECO's hand-off views, the whole sign-off of `signoff/ioc_eco1.toml` (with `SIGNOFF_FLAGS` added), then the project's own checks on the ECO's netlist and layout |
+| `make signoff-1.0` | release 1.0: its hand-off views, the whole sign-off of `signoff/ioc.toml`, then the project's own checks on its routed netlist |
+| `make` | release 1.0's and release 1.1's hand-off views |
+| `make eco1-src`, `make eco1-bench` | the patched copy of ECO 1 in `build/eco1/src` and its twelve testbench runs |
+| `make eco1-synth`, `make eco1-layout` | synthesis of the patched copy, and the layout ECO on release 1.0's routed database (`build/eco1/route/8_eco1`) |
+| `make eco1-handoff`, `make eco1-checks` | the hand-off views of the ECO's layout in `build/eco1/handoff`, and the project's own checks on it |
+| `make eco1-pictures` | the picture of the ECO's cells in `runs/` |
+| `make bench` | release 1.0's thirteen testbench runs in Verilator: the sign-off's twelve and `scan_clock` |
 | `make bench-fourstate` | the same runs in the four-state simulator |
 | `make model` | the protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when its inputs' content changes |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make early` | the early sign-off on the placed layout |
-| `make cts`, `make route`, `make gds`, `make eco` | the stages after placement: clock trees, routing, the final database and GDS, and the ECO for the last hold and slew misses |
-| `make` or `make handoff` | everything through the ECO, and the hand-off views in `build/handoff`: GDS, LEF, Liberty for each mode at SS, TT and FF, netlist, SPEF, the mode SDCs and the stand-alone SDCs |
-| `make handoff-sdc` | the stand-alone SDC of each mode, and the port budgets that they hold |
-| `make handoff-sdc-compare`, `make handoff-arcs` | the stand-alone SDCs against the project's on the routed database, and the pins, clocks and arcs of the nine Liberty views; each with a `-fault` target that must fail |
+| `make cts`, `make route`, `make gds`, `make eco` | release 1.0's stages after placement: clock trees, routing, the final database and GDS, and the ECO for the last hold and slew misses |
+| `make handoff` | release 1.0's hand-off views in `build/handoff`: GDS, LEF, Liberty for each mode at SS, TT and FF, netlist, SPEF, the mode SDCs and the stand-alone SDCs |
+| `make handoff-sdc`, `make handoff-sdc-compare`, `make handoff-arcs` | the stand-alone SDCs, their comparison with the project's on the routed database, and the pins, clocks and arcs of the nine Liberty views; each check with a `-fault` target that must fail |
 | `make handoff-abstract`, `make handoff-insertion` | the LEF abstract's blockages and pins per layer, and the clock insertion table of the integration notes |
 | `make xcheck`, `make scan-shift`, `make switch-sim` | the project's own checks, each with a `-fault` target that must fail |
 | `make clock-report`, `make macro-hold-cells`, `make hold-cells`, `make check-floorplan` | insertion delay and skew, the hold cells ahead of macro inputs and by class, and the floorplan and scan check |
-| `make signoff` | the hand-off views, the whole sign-off (`signoff run signoff/ioc.toml`, with `SIGNOFF_FLAGS` added), then the project's own checks on the routed netlist |
-| `make pictures` | the small layout pictures in `runs/` |
+| `make pictures` | the small layout pictures of release 1.0 in `runs/` |
 
-The test command is `make ci`.
+The release 1.0 targets take `ROUTE_DIR`, `FINAL` and `HANDOFF_DIR`; the
+`eco1-` targets run them on the ECO's layout that way. The test command is
+`make ci`.
 
 ## Where things are
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification, the interface, the microarchitecture, the design review and the integration notes |
-| `rtl/` | the RTL, one module per file, and behavioural models of the SRAM macros in `rtl/macros/` |
+| `doc/` | the specification, the interface, the microarchitecture, the design review, the plan of ECO 1 and the integration notes |
+| `rtl/` | release 1.0's RTL, one module per file, and behavioural models of the SRAM macros in `rtl/macros/` |
+| `eco/` | ECO 1's patches to the RTL, the reference model and the testbench, and where its new registers are placed |
 | `tb/`, `model/` | the testbench, the reference model and the protocol models |
 | `constraints/` | the three mode SDCs and their shared parts |
-| `flow/` | the layout stages and their settings |
-| `scripts/` | the project's own checks and the hand-off scripts |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `flow/` | the layout stages and their settings, the ECO's stage among them |
+| `scripts/` | the project's own checks, the hand-off scripts and the ECO's patch script |
+| `signoff/` | the sign-off configurations of release 1.0 and of ECO 1, and the specification's locked limits |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the run table and records, the layout pictures and the sign-off figures (`signoff.csv`) |
 | `tests/cases/` | inputs that the project's tests use, and the protocol models' counterexamples |
