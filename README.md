@@ -98,7 +98,7 @@ row names its run and the commit it ran on.
 | equivalence | proved | the ECO's netlist equal to the resynthesized patched RTL, and to the patched RTL (with `scan_en` at 0) | release run `equiv`, `rtl` | 477e499 |
 | crossings, constraints, exceptions, clocks | no miss | crossings 13 of 13 (489 crossings, 467 in release 1.0), sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3, clocks 27 of 27 | release run | 477e499 |
 | stand-alone SDCs and Liberty views | same slack as the project's SDCs; every pin, clock and arc | 0 differences in 42 rows; nine views, 0 failures | release checks `handoff-sdc-compare`, `handoff-arcs` | 477e499 |
-| CI on a clean clone | about 20 minutes | CI_PENDING | CI_PENDING | CI_PENDING |
+| CI on a clean clone | about 20 minutes | 16 of 17 steps passed; the two function checks ran one after the other in 508 s and 693 s (ECO 1), so CI takes about 1,200 s. The seventeenth step, a second build of the ECO's bench on two cores, was still compiling after 22 minutes and was then taken out of CI, because the ECO's sign-off bench check runs the same twelve runs | `HOME=$(mktemp -d) bash .ci/run` in a clean clone | 92efdbf |
 
 Figures that rest on the SRAM macros use their typical-only Liberty views
 with a 10% derate, so they are estimates; the macros' power is the figure
@@ -187,7 +187,7 @@ Make `build/` a link to a folder outside the checkout first, for example
 
 | command | what it does |
 |---|---|
-| `make ci` | runs `.ci/run`: for release 1.0 and for ECO 1, the sign-off's lock, design, bench, coverage and mutant checks and the testbench runs; for release 1.0, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off, the floorplan checks, scan shift and the switching simulation |
+| `make ci` | runs `.ci/run`: for release 1.0 and for ECO 1, the sign-off's lock, design, bench, coverage and mutant checks; for release 1.0, the thirteen testbench runs, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off, the floorplan checks, scan shift and the switching simulation |
 | `make signoff` | release 1.1: release 1.0's layout, ECO 1, the ECO's hand-off views, the whole sign-off of `signoff/ioc_eco1.toml` (with `SIGNOFF_FLAGS` added), then the project's own checks on the ECO's netlist and layout |
 | `make signoff-1.0` | release 1.0: its hand-off views, the whole sign-off of `signoff/ioc.toml`, then the project's own checks on its routed netlist |
 | `make` | release 1.0's and release 1.1's hand-off views |
