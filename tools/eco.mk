@@ -71,5 +71,5 @@ eco1-xcheck: $(ECO_DESIGN)
 	    $(ECO_RTL) $(MACRO_MODELS) tb/kit_cells.v tb/tb_clocks.sv $(ECO_XCHECK_TB),,XCHECK)
 
 eco1-xcheck-netlist: $(ECO_FINAL).v $(CELL_MODELS) $(ECO_DESIGN)
-	$(call poppy_check,xcheck,$(SIM_DIR)/xcheck_eco1_netlist,xcheck_tb,\
+	$(call poppy_check,xcheck,$(SIM_DIR)/xcheck_eco1_netlist$(XCHECK_NETLIST_CASE),xcheck_tb,\
 	    $(CELL_MODELS) $(MACRO_MODELS) $(ECO_FINAL).v tb/tb_clocks.sv $(ECO_XCHECK_TB),,XCHECK)

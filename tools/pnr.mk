@@ -12,8 +12,12 @@ $(error PNR_THREADS is $(PNR_THREADS): the layout steps share the machine and ta
 endif
 
 PNR_RUN = $(PNR_ENV) $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
-FLOORPLAN_INPUTS := $(PNR_NETLIST) flow/settings.tcl flow/clock_nets.tcl flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_INPUTS := $(PNR_DIR)/floorplan.sha256 flow/settings.tcl flow/clock_nets.tcl flow/scan.tcl flow/place.tcl $(wildcard constraints/*.sdc)
+# A layout variant adds its own settings and scripts to every stage's inputs
+VARIANT_INPUTS ?=
+FLOORPLAN_INPUTS := $(PNR_NETLIST) flow/settings.tcl flow/clock_nets.tcl flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+    $(VARIANT_INPUTS)
+PLACE_INPUTS := $(PNR_DIR)/floorplan.sha256 flow/settings.tcl flow/clock_nets.tcl flow/scan.tcl flow/place.tcl $(wildcard constraints/*.sdc) \
+    $(VARIANT_INPUTS)
 PICTURE_INPUTS := $(PNR_DIR)/place.sha256 flow/settings.tcl flow/layout_image.tcl
 CHECK_CASE := tests/cases/macro_orientation_fault.tcl
 

@@ -6,13 +6,17 @@ KLAYOUT ?= klayout
 ROUTE_RUN = ROUTE_DIR=$(ROUTE_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
 ROUTE_SDC := $(wildcard constraints/*.sdc)
 CTS_INPUTS := $(ROUTE_DIR)/3_place.odb flow/settings.tcl flow/settings_route.tcl flow/clock_nets.tcl flow/scan.tcl \
-    flow/timing.tcl flow/hooks.tcl tools/layout_hooks.tcl flow/cts.tcl $(ROUTE_SDC)
+    flow/timing.tcl flow/hooks.tcl tools/layout_hooks.tcl flow/cts.tcl $(ROUTE_SDC) \
+    $(VARIANT_INPUTS)
 ROUTE_INPUTS := $(ROUTE_DIR)/4_cts.odb flow/settings.tcl flow/settings_route.tcl flow/timing.tcl \
-    flow/route.tcl $(ROUTE_SDC)
+    flow/route.tcl $(ROUTE_SDC) \
+    $(VARIANT_INPUTS)
 FINISH_INPUTS := $(ROUTE_DIR)/5_route.odb flow/settings.tcl flow/settings_route.tcl flow/timing.tcl \
-    flow/finish.tcl flow/merge_gds.py $(ROUTE_SDC)
+    flow/finish.tcl flow/merge_gds.py $(ROUTE_SDC) \
+    $(VARIANT_INPUTS)
 ECO_INPUTS := $(ROUTE_DIR)/6_final.odb flow/settings.tcl flow/settings_route.tcl flow/settings_eco.tcl \
-    flow/timing.tcl flow/eco.tcl flow/merge_gds.py $(ROUTE_SDC)
+    flow/timing.tcl flow/eco.tcl flow/merge_gds.py $(ROUTE_SDC) \
+    $(VARIANT_INPUTS)
 # The last stage of the layout, which the hand-off views and sign-off read
 FINAL := $(ROUTE_DIR)/7_eco
 CLOCK_CASE := tests/cases/macro_clock_own_tree.tcl
@@ -128,7 +132,7 @@ HANDOFF_DIR := build/handoff
 HANDOFF_MODES := full half shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
-HANDOFF_INPUTS := flow/settings.tcl flow/settings_route.tcl flow/handoff.tcl $(ROUTE_SDC)
+HANDOFF_INPUTS := flow/settings.tcl flow/settings_route.tcl flow/handoff.tcl $(ROUTE_SDC) $(VARIANT_INPUTS)
 HANDOFF_RUN = ROUTE_DIR=$(ROUTE_DIR) FINAL_STAGE=$(notdir $(FINAL)) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) -threads 1 -no_splash -exit
 
 .PHONY: handoff
