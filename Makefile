@@ -24,6 +24,7 @@ include tools/route.mk
 include model/murphi/model.mk
 include eco/eco.mk
 include tools/eco.mk
+include flow/compact.mk
 
 # Lint the RTL with an open simulator
 lint:

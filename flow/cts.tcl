@@ -137,6 +137,26 @@ foreach domain $clock_domains {
             }
         }
     }
+    # A variant may feed the macros from further up, to clock them ahead of
+    # the registers that write them
+    if {[info exists macro_feed_levels]} {
+        for {set level 1} {$level < $macro_feed_levels} {incr level} {
+            set upper [dict create]
+            dict for {name net} $nets {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || ![clock_is_repeater [[$driver getInst] getMaster]]} {
+                    dict set upper $name $net
+                    continue
+                }
+                foreach iterm [[$driver getInst] getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        dict set upper [[$iterm getNet] getName] [$iterm getNet]
+                    }
+                }
+            }
+            set nets $upper
+        }
+    }
     dict set feeds $domain [dict values $nets]
     puts "cts: $domain tree has [dict size $nets] nets that drive ungated register leaves"
 }
@@ -150,11 +170,18 @@ dict for {key iterms} $groups {
     lassign $key domain x y
     set best ""
     foreach net [dict get $feeds $domain] {
-        lassign [[[$net getFirstOutput] getInst] getLocation] feed_x feed_y
-        set distance [expr {abs($feed_x / double($dbu) - $x) + abs($feed_y / double($dbu) - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        # A variant measures to the nearest pin of the net rather than its driver
+        set points [list [[[$net getFirstOutput] getInst] getLocation]]
+        if {[info exists macro_feed_nearest_pin] && $macro_feed_nearest_pin} {
+            set points [lmap iterm [$net getITerms] { [$iterm getInst] getLocation }]
+        }
+        foreach point $points {
+            lassign $point feed_x feed_y
+            set distance [expr {abs($feed_x / double($dbu) - $x) + abs($feed_y / double($dbu) - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
     set pins {}

@@ -40,10 +40,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the starting utilization, wider than tall
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+# Size the core for the starting utilization, wider than tall, unless the
+# settings fix the core's size, as a variant with a given outline does
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+    set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
+    set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
@@ -93,7 +98,14 @@ for {set slot 0} {$slot < $slot_count - 1} {incr slot} {
 if {[lindex $orientations end] eq "FN"} {
     incr channels
 }
-set channel [expr {($core_width - $slot_count * $macro_width - $back_gaps * $back_gap) / $channels}]
+# A row that starts with N faces its first macro's pins west, into a channel
+# of its own along the core's west edge
+set free_width [expr {$core_width - $slot_count * $macro_width - $back_gaps * $back_gap}]
+if {[lindex $orientations 0] eq "N"} {
+    set free_width [expr {$free_width - $edge_channel}]
+    puts [format "floorplan: west edge channel of %.2f um" $edge_channel]
+}
+set channel [expr {$free_width / $channels}]
 puts [format "floorplan: %d crossing slots, %d channels of %.2f um, %d back gaps of %.2f um" \
           $slot_count $channels $channel $back_gaps $back_gap]
 if {$channel < $pair_channel_min + 2 * $macro_halo} {
@@ -102,8 +114,11 @@ if {$channel < $pair_channel_min + 2 * $macro_halo} {
 
 # Lay out the outbound row on the io band and the inbound row above it
 proc place_row {row y} {
-    global core_left macro_width channel back_gap
+    global core_left macro_width channel back_gap edge_channel
     set x $core_left
+    if {[lindex $row 1] eq "N"} {
+        set x [expr {$x + $edge_channel}]
+    }
     set previous ""
     set placed {}
     foreach {wrapper orientation} $row {

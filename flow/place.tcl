@@ -66,6 +66,13 @@ foreach tie $tie_cells {
     repair_tie_fanout -separation 0.5 $tie
 }
 
+# Spare cells for metal-only ECOs, where the settings ask for them, before
+# the stitch so that the spare flops join the chains
+if {[info exists spare_clusters]} {
+    source flow/spares.tcl
+    spare_cells_insert
+}
+
 # Stitch the scan chains by place and buffer scan_en
 scan_stitch $result_dir/scan_chains.txt
 scan_enable_tree

@@ -119,3 +119,10 @@ set sequential_other_vt {
 }
 set clock_cells {u_*_ckmux.u_gate_*}
 set slvt_share_max 0.35
+
+# A layout variant built beside this one, such as release 2.0's compact
+# outline, names its own settings file, which overrides settings above. With
+# no variant named, nothing here changes.
+if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) ne ""} {
+    source flow/settings_$::env(LAYOUT_VARIANT).tcl
+}

@@ -81,3 +81,9 @@ set filler_cells [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLER
 set gds_cells [lmap vt {L R SL} { string cat $platform_dir/gds/asap7sc7p5t_28_ $vt _220121a.gds }]
 set gds_empty_cells {fake.*}
 set gds_technology $platform_dir/KLayout/asap7.lyt
+
+# A layout variant's settings after placement override those above
+if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) ne ""
+    && [file exists flow/settings_$::env(LAYOUT_VARIANT)_route.tcl]} {
+    source flow/settings_$::env(LAYOUT_VARIANT)_route.tcl
+}
