@@ -21,7 +21,7 @@ PLACE_INPUTS := $(PNR_DIR)/floorplan.sha256 flow/settings.tcl flow/clock_nets.tc
 PICTURE_INPUTS := $(PNR_DIR)/place.sha256 flow/settings.tcl flow/layout_image.tcl
 CHECK_CASE := tests/cases/macro_orientation_fault.tcl
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-fault pnr-inputs
+.PHONY: floorplan place picture check-floorplan check-floorplan-fault check-floorplan-spare-fault pnr-inputs
 
 # Stamp the content of a step's inputs; the stamp's date moves only when that content does.
 # Each make writes a temporary file of its own and replaces the stamp under a lock, because
@@ -88,4 +88,20 @@ check-floorplan-fault: $(PNR_DIR)/3_place.def
 	    cat $(PNR_DIR)/cases/check.log; echo "check-floorplan-fault: the check passed a faulty design"; exit 1; \
 	else \
 	    grep -E "^FAIL" $(PNR_DIR)/cases/check.log; echo "check-floorplan-fault: the check failed as it must"; \
+	fi
+
+# The check must fail on a placed design with one spare input left open
+SPARE_CASE := tests/cases/spare_untied_fault.tcl
+check-floorplan-spare-fault: $(PNR_DIR)/3_place.def
+	@mkdir -p $(PNR_DIR)/cases
+	@RESULT_DIR=$(PNR_DIR) CASE_DEF=$(PNR_DIR)/cases/spare_untied_fault.def \
+	    $(OPENROAD) -no_splash -exit $(SPARE_CASE) > $(PNR_DIR)/cases/make_spare_case.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/cases/make_spare_case.log; exit 1; }
+	@if RESULT_DIR=$(PNR_DIR) PLACED_DEF=$(PNR_DIR)/cases/spare_untied_fault.def \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(PNR_DIR)/cases/spare_check.log 2>&1; then \
+	    cat $(PNR_DIR)/cases/spare_check.log; echo "check-floorplan-spare-fault: the check passed a faulty design"; exit 1; \
+	elif grep -q "^FAIL spare cells: spare_mesh_00_nand2_0/A is not tied low" $(PNR_DIR)/cases/spare_check.log; then \
+	    grep -E "^FAIL" $(PNR_DIR)/cases/spare_check.log; echo "check-floorplan-spare-fault: the check failed as it must"; \
+	else \
+	    cat $(PNR_DIR)/cases/spare_check.log; echo "check-floorplan-spare-fault: the check failed, but not on the open spare input"; exit 1; \
 	fi

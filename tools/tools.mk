@@ -51,7 +51,9 @@ $(SYNTH_NETLIST): $(SYN_DIR)/synth.sha256
 # no scan_out. scan_en stays free for the clock gates (tools/README.rst tells why).
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_SCAN ?= 0
-EQ_DIR := $(SYN_DIR)/eq
+# The synthesis run whose stages hint the proof, and where it works
+EQ_SYN_DIR ?= $(SYN_DIR)
+EQ_DIR := $(EQ_SYN_DIR)/eq
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -68,7 +70,7 @@ equiv: $(EQ_NETLIST)
 	        s{\bSDF([HL])x\d+(_ASAP7_75t_[A-Z]+)(\s+\S+\s*\()([^;]*)\);}{my ($$pins, $$cell) = ($$4, "DFF$$1QNx1$$2$$3"); $$pins =~ s/\s*\.S[EI]\([^)]*\)\s*,?//g; $$pins =~ s/,(\s*)$$/$$1/; "$$cell$$pins);"}ge' \
 	        $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v; \
 	else cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v; fi
-	@if [ -d $(SYN_DIR)/stages ]; then cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/stages; else mkdir $(EQ_DIR)/in/stages; fi
+	@if [ -d $(EQ_SYN_DIR)/stages ]; then cp -r $(EQ_SYN_DIR)/stages $(EQ_DIR)/in/stages; else mkdir $(EQ_DIR)/in/stages; fi
 	@sed 's|LIBERTY_FILES|$(subst $(space),$(comma) ,$(strip $(ASAP7_SS_LIBS)))|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	@cd $$(readlink -f $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep "Verdict" eqcheck.out; exit $$status
