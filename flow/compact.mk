@@ -29,13 +29,13 @@ compact-early: compact-place
 	signoff run signoff/ioc_compact.toml -j $(THREADS) --early $(COMPACT_DIR)/pnr/3_place.def
 
 # The placed netlist, scan stitched, against release 1.1's RTL
-compact-equiv: compact-place
+compact-equiv: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory equiv $(COMPACT_VARS) EQ_NETLIST=$(COMPACT_DIR)/pnr/3_place.v EQ_SCAN=1 \
-	    SYN_DIR=$(ECO_SYN_DIR) SYNTH_RTL="$(ECO_RTL)"
+	    EQ_SYN_DIR=$(ECO_SYN_DIR) SYNTH_RTL="$(ECO_RTL)"
 
 # Floorplan, scan and their faults on the placed layout
 compact-place-checks: compact-place
-	@status=0; for check in check-floorplan check-floorplan-fault scan-shift scan-shift-fault; do \
+	@status=0; for check in check-floorplan check-floorplan-fault check-floorplan-spare-fault scan-shift scan-shift-fault; do \
 	    $(MAKE) --no-print-directory $$check $(COMPACT_VARS) SCAN_CASE=_compact_placed || status=1; \
 	done; \
 	exit $$status

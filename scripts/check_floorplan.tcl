@@ -61,6 +61,17 @@ verdict "outline" [expr {abs($ratio - $core_aspect) <= 0.01}] \
     [format "core %.2f x %.2f um, %.3f:1, target %.2f:1" [expr {$core_right - $core_left}] \
          [expr {$core_top - $core_bottom}] $ratio $core_aspect]
 
+# Core size, where the settings fix it
+if {[info exists core_size]} {
+    lassign $core_size planned_width planned_height
+    set width [expr {$core_right - $core_left}]
+    set height [expr {$core_top - $core_bottom}]
+    verdict "core size" [expr {abs($width - $planned_width) < 0.001 && abs($height - $planned_height) < 0.001}] \
+        [format "core %.3f x %.3f um, planned %.3f x %.3f um; die %.3f x %.3f um, %.1f um2" $width $height \
+             $planned_width $planned_height [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
+             [expr {($die_right - $die_left) * ($die_top - $die_bottom)}]]
+}
+
 proc macro_of {wrapper} {
     return [[ord::get_db_block] findInst "$wrapper.u_macro"]
 }
@@ -115,6 +126,15 @@ foreach row [list $outbound_row $inbound_row] {
         set previous [list $box $orientation $wrapper]
     }
 }
+# A row that starts facing west keeps its edge channel
+foreach row [list $outbound_row $inbound_row] {
+    if {[lindex $row 1] ne "N"} continue
+    set first [lindex $row 0]
+    set gap [expr {[lindex [box_of [macro_of $first]] 0] - $core_left}]
+    if {abs($gap - $edge_channel) > 0.01} {
+        lappend narrow [format "edge channel of %s is %.2f um, not %.2f um" $first $gap $edge_channel]
+    }
+}
 verdict "channels" [expr {[llength $narrow] == 0}] \
     [expr {[llength $narrow] ? [join $narrow "; "] \
                : [format "%d channels of %.2f um or more, back gaps within %.1f um" \
@@ -143,6 +163,43 @@ foreach inst [$block getInsts] {
 verdict "keep-outs" [expr {[llength $intruders] == 0}] \
     [expr {[llength $intruders] ? "[llength $intruders] cells within $macro_halo um of a macro, such as [lindex $intruders 0]" \
                : "no cell within $macro_halo um of the [llength $macro_boxes] macros"}]
+
+# Spare cells: each cluster whole, inputs tied low, flops clocked in their domain
+if {[info exists spare_clusters]} {
+    set spare_faults {}
+    set spare_kinds [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_([a-z]+)_(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> domain cluster kind number]} continue
+        dict incr spare_kinds "$domain $kind"
+        if {$kind eq "tielo"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$kind eq "flop" && $pin in {CLK SE SI}} continue
+            set net [$iterm getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+                lappend spare_faults "[$inst getName]/$pin is not tied low"
+            }
+        }
+    }
+    dict for {domain clusters} $spare_clusters {
+        foreach {master_name count} $spare_cluster_cells {
+            set kind [string tolower [regsub {x[0-9p]+$} [lindex [split $master_name _] 0] ""]]
+            if {[string match SDF* $master_name]} {
+                set kind flop
+            }
+            set found [expr {[dict exists $spare_kinds "$domain $kind"] ? [dict get $spare_kinds "$domain $kind"] : 0}]
+            if {$found != $clusters * $count} {
+                lappend spare_faults "$domain has $found spare $kind cells, not [expr {$clusters * $count}]"
+            }
+        }
+    }
+    set spare_total [tcl::mathop::+ 0 {*}[dict values $spare_kinds]]
+    verdict "spare cells" [expr {[llength $spare_faults] == 0}] \
+        [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 4] "; "] \
+                   : "$spare_total cells in [tcl::mathop::+ {*}[dict values $spare_clusters]] clusters, every gate and flop input tied low"}]
+}
 
 # Pin sides by prefix, and pin layers within the signal layers
 set tech [[ord::get_db] getTech]
@@ -374,6 +431,67 @@ if {![regexp -line {^set chain_domains \{([^\}]*)\}} $sdc_text -> sdc_domains]} 
 verdict "scan chains" [expr {[llength $scan_faults] == 0}] \
     [expr {[llength $scan_faults] ? [join [lrange $scan_faults 0 4] "; "] \
                : "[dict size $chains] chains, each within one domain, flops by domain: $counts"}]
+
+# The premise of the crossing exceptions in SHIFT: each synchroniser first
+# stage in a domain is either on a chain, where scan_en deselects its D pin,
+# or drives, through buffers and inverters alone, only the D pin of a flop on
+# a chain; the held data's read registers are on a chain
+proc flop_loads {net} {
+    set loads {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            set master [$cell getMaster]
+            if {[$master isSequential]} {
+                lappend loads "[$cell getName]/[[$iterm getMTerm] getName]"
+            } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                lappend loads "[$cell getName]/[[$iterm getMTerm] getName] (logic)"
+            }
+        }
+    }
+    return $loads
+}
+set sync_faults {}
+set first_count 0
+set chained_first 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {sync.*\.stage\\?\[0\\?\]} $name] || [string match u_*_ckmux.* $name]} continue
+    if {![[$inst getMaster] isSequential]} continue
+    incr first_count
+    if {[dict exists $listed $name]} {
+        incr chained_first
+        continue
+    }
+    set output [expr {[$inst findITerm QN] ne "NULL" ? [$inst findITerm QN] : [$inst findITerm Q]}]
+    set loads [flop_loads [$output getNet]]
+    if {[llength $loads] != 1 || ![regexp {^(.*)/D$} [lindex $loads 0] -> second] || ![dict exists $listed $second]} {
+        lappend sync_faults "$name drives $loads"
+    }
+}
+set read_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^u_ob_xbuf\.read_(drop|poisoned)} $name] || ![[$inst getMaster] isSequential]} continue
+    incr read_count
+    if {![dict exists $listed $name]} {
+        lappend sync_faults "$name is on no chain"
+    }
+}
+verdict "crossing exceptions in SHIFT" [expr {[llength $sync_faults] == 0 && $first_count > 0 && $read_count > 0}] \
+    [expr {[llength $sync_faults] ? [join [lrange $sync_faults 0 4] "; "] \
+               : "$first_count synchroniser first stages: [expr {$first_count - $chained_first}] off the chains, each driving only a chained flop's D, $chained_first on a chain; $read_count held-data read registers on chains"}]
 
 if {$failures} {
     puts "check: $failures items missed"

@@ -10,12 +10,13 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $placed_def
 
-# Turn the second macro of the first inbound pair to face its back edge, as
-# if the pair had been placed unmirrored
+# Turn the second inbound data macro the other way, as if its pair had been
+# placed unmirrored
 set macro [[ord::get_db_block] findInst u_ib_xbuf.u_data1.u_macro]
 set location [$macro getLocation]
+set turned [expr {[$macro getOrient] eq "MY" ? "R0" : "MY"}]
 $macro setPlacementStatus PLACED
-$macro setOrient MY
+$macro setOrient $turned
 $macro setLocation {*}$location
 $macro setPlacementStatus FIRM
 puts "case: u_ib_xbuf.u_data1 turned to [$macro getOrient]"
