@@ -230,3 +230,69 @@ steps per reg cycle and cell estimate, and found them right.
      - minor
      - The plan counts flops in its estimate and gives about 560 new nets.
      - ``frozen`` figures
+
+Review of release 2.0
+---------------------
+
+The plan of the compact floorplan (Compact floorplan, release 2.0) was
+reviewed after the placement trials A and B and before the closing layout,
+against the requirements, the specification and the plan alone. The reviewer
+recomputed the outline, the areas, the macro pin counts, the pair channels'
+track budget and the pin density from the kit's LEF and Liberty, and found
+them right. Findings C2 and C5 were answered with figures that the reviewer
+did not have, as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Lifting every clock gate one buffer level moves the registers behind it earlier where they launch as well as where they capture, so paths from gated registers into the macros lose 25 to 35 ps of hold, and the hold estimate of 5,400 cells is too low.
+     - serious
+     - Measured first on release 1.1's routed layout: the registers behind the eight clock gates are clocked within 5 ps of the domain's mean at SS and FF, because the tree builder puts each gate on the net under the root buffer. The lift therefore moves nothing (trial T1 found no gate that it could lift without driving the clock switch's output) and was taken out of the flow. The hold estimate is taken from the tree stage of trial T2.
+     - ``hold-cells`` by class on the routed layout against the plan's table; runs/compact-floorplan.rst (trials A1, A2, T1, T2)
+   * - C2
+     - The drop estimate takes the cells' share of the power as 15 mW, where 250.5 less 121 mW of macro power leaves 129.5 mW, and the cells' density rises 30% in the mesh band, which bounds the drop at 2.83%.
+     - serious
+     - Sign-off's own split of release 1.1's 250.5 mW gives the macros 235.7 mW (their Liberty internal power with the configured figures) and the cells 14.8 mW, so the macros carry 94% of the current and keep their places on the grid. The plan now says so with the sign-off figures, and scales only the cells' share by the mesh band's 1.30.
+     - ``ir`` of the whole sign-off on the routed layout
+   * - C3
+     - The mesh band takes most of the cut and ends near 78% full, while the io band and the pair channels stay sparse.
+     - serious
+     - Trial C moved 2.16 um of height from the io band to the mesh band. Its global routing after placement was no better (1.5% of the die over capacity, the same as trial A) and mesh setup after placement fell from 104 to 38 ps, so the band heights stay as release 1.0's. Global routing after the tree must have no overflow before detailed routing.
+     - runs/compact-floorplan.rst (trial C); global routing of the closing run
+   * - C4
+     - The gate lift costs setup on every clock gate's enable and loads the nets above the leaves, with 29.6 ps of insertion margin.
+     - serious
+     - The lift is not used (C1). Trial A1 with the lift put gates on the clock switch's output and raised the mesh insertion delay at SS to 388 ps; trial T2 without it read 330 ps after the tree.
+     - ``clock-report``; ``clocks`` of the whole sign-off
+   * - C5
+     - The edge channel has no rows, so slice 0's hold cells, tie cells and macro clock leaf buffers stand 17 um or more away, and the specification asks for channels of at least 14 um that hold both macros' registers.
+     - minor
+     - The rows are cut where a row piece beside a macro is under 14 um, because such pieces get no tap cell from the tap step (``row_min_width``). The specification now states the edge channel as the one channel that carries routes only, and that slice 0's registers, hold cells and clock leaf stand in the first pair channel and the bands.
+     - ``check-floorplan`` (channels, edge channel); ``clock-report`` skew in the mesh and io domains
+   * - C6
+     - The spare cell table gives 602 gates and 86 tie cells, where the listed clusters hold 559 gates and 129 tie cells.
+     - minor
+     - Table corrected: 86 flops, 559 gates and 129 tie cells, 774 cells.
+     - ``check-floorplan`` (spare cells, counted by domain and kind)
+   * - C7
+     - The routing estimate scales release 1.1's wire length, which contradicts trial A's measured usage of 23.4%.
+     - minor
+     - The plan takes trial A's usage and the closing run's wire length, and names the measure against overflow: detailed routing starts only with no overflow after the tree.
+     - ``routing`` of the whole sign-off (wire length)
+   * - C8
+     - The plan does not say which RTL the variant synthesizes.
+     - minor
+     - The variant lays out release 1.1's netlist, synthesized from the frozen RTL with the ECO's patch applied (``build/eco1/syn/ioc.synth.v``).
+     - ``equiv`` of the whole sign-off; equivalence of the placed netlist in CI
+   * - C9
+     - Two figures were off: release 1.1's final utilization and release 1.0's pin spacing.
+     - minor
+     - Corrected to sign-off's figure and 287 nm.
+     - none needed
