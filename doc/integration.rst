@@ -3,13 +3,40 @@ Integration notes
 
 The IOC is handed to the die top as a hard block: GDS, a LEF abstract,
 Liberty timing views at SS, TT and FF, the routed netlist, SPEF and the three
-mode SDCs. For release 1.1, ``make eco1-handoff`` (which ``make signoff``
-runs) builds them from the ECO's layout into ``build/eco1/handoff``, and
-``make handoff`` still builds release 1.0's views into ``build/handoff``
-(see Hand-off views below). The file names and contents are the same for
-both. Eight copies are placed on the I/O die, one for each x16
+mode SDCs. For release 2.0, ``make compact-handoff`` (which ``make signoff``
+runs) builds them from the compact layout into ``build/compact/handoff``.
+``make eco1-handoff`` still builds release 1.1's views into
+``build/eco1/handoff``, and ``make handoff`` release 1.0's into
+``build/handoff`` (see Hand-off views below). The file names and kinds are
+the same for all three. Release 2.0 has release 1.1's ports, function and
+timing budgets on a smaller outline (Release 2.0 below), so its views replace
+release 1.1's wherever the die top has room for the old outline. Eight copies are placed on the I/O die, one for each x16
 root port, with the mesh pins facing the mesh stop (north) and the controller
 pins facing the PCIe controller (south).
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's netlist laid out again on a die of 186.840 x
+149.580 um (27,947.5 um2, 10.1% less than 196.776 x 157.950 um). The pins keep
+their edges, layers and order, so the die top's channels to the block keep
+their sequence; their coordinates shrink with the outline and are given by
+the LEF abstract. The supply pins are M9 straps at the same pitch of 5.4 um
+over the narrower width.
+
+The block carries spare cells for metal-only ECOs, in 43 clusters: 34 in the
+mesh domain, 7 in io and 2 in reg, each beside the registers of its domain.
+A cluster holds two scan flops (``SDFHx1``), two each of ``NAND2x1``,
+``NOR2x1``, ``INVx2`` and ``BUFx2``, one each of ``AOI22x1``, ``OAI22x1``,
+``XOR2x1``, ``AND2x2`` and ``OR2x2``, and three ``TIELOx1`` that tie every
+gate input and flop D pin low. The names are ``spare_<domain>_<cluster>_<kind>_<n>``
+(``spare_mesh_07_nand2_1``, ``spare_io_02_flop_0``). Gate outputs are open.
+A spare flop is clocked by its domain's tree like any register and sits on
+a scan chain of its domain, so to use it you move its D pin from the tie net
+to the new logic and load its QN, which already drives the next scan input;
+its clock and scan connections stay. To use a gate, move its inputs from the
+tie net and connect its output. ``make spare-report`` lists every cluster
+with its place on the routed layout.
 
 Pins and clocks
 ---------------
@@ -107,6 +134,33 @@ its own equivalent of ``at_mean_arrival``. The stand-alone SDCs need neither.
 The SRAM macros have typical Liberty views only, and every view's figures
 through them are estimates at SS and FF.
 
+
+Timing exceptions
+-----------------
+
+The timing exceptions are of two kinds. ``constraints/ports.sdc`` bounds
+each raw reset port by the shortest mission period and checks no removal at
+it, because each reset is released through a reset synchronizer.
+``constraints/crossings.sdc`` holds the crossings: a bound of the shortest
+mission period (with clock latency ignored) and no hold check into every
+synchronizer's first stage, the same two on the outbound buffer's drop and
+poison flags into their io read registers, and one period of the faster
+source with no hold check into each clock switch's synchronizers. In FULL
+and HALF the crossings join different clocks.
+
+In SHIFT every domain runs on ``tclk``, so the first three kinds lie inside
+one clock. The case analysis of SHIFT holds ``scan_en`` at 1, and your shift
+procedure must hold the port there too. Each synchronizer first stage is then
+either on a chain, where ``scan_en`` deselects its D pin, or off the chains
+with its output driving only its second stage, a scan flop that ``scan_en``
+makes load its scan input. The flags' read registers are scan flops on
+chains. Nothing that reaches the excepted D pins in SHIFT is stored, so no
+exception can hide a shift fault. ``make check-floorplan`` holds the premise
+on the layout (109 first stages, 2 of them on a chain, and 2 read registers).
+The register domain's switch is clocked by ``clk_reg`` on both inputs, so its
+synchronizers have paths inside one clock in every mode: its select is tied
+low, so from power-on its enables keep their reset values and the data into
+those first stages never changes.
 
 Stand-alone constraints
 -----------------------

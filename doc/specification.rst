@@ -362,6 +362,16 @@ of 11, five pairs and one single macro take 5 x (2 x 8.36 + 14) + 8.36 + 14
 or 2.8 um each. Pins sit in the order of the bit slices that they feed, so
 that data bits 64k to 64k+63 are above or below macro k.
 
+Release 2.0 keeps this data flow on a die 10% smaller, 186.84 x 149.58 um,
+as the document "Compact floorplan (release 2.0)" derives. Its rows start
+with data slice 0 facing west into an 8 um channel along the core's west edge
+and then hold five mirrored pairs, so that the byte-enable macro pairs with
+header 1 and no channel serves one macro alone. That edge channel is the
+one channel that carries routes only: it is under the 14 um in which a row
+keeps its tap cells, so slice 0's registers stand in the first pair channel
+and the bands. Release 2.0 also carries 43 clusters of spare cells, listed
+in the integration notes.
+
 The north edge carries about 1,190 mesh pins and the south edge about 1,350
 controller pins. At 190 um that is 7.1 pins per um on the south edge, more
 than one routing layer can take, so the pins are spread over two vertical
