@@ -11,9 +11,9 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 SDC := constraints/ioc_full.sdc constraints/ioc_half.sdc constraints/ioc_shift.sdc
 
 .PHONY: all test ci bench lint model synth floorplan place picture equiv macro-hold-cells hold-cells pictures \
-        early check-floorplan check-floorplan-fault signoff signoff-1.0 clean
+        early check-floorplan check-floorplan-fault signoff signoff-1.0 signoff-1.1 clean
 
-all: handoff eco1-handoff
+all: handoff eco1-handoff compact-handoff
 
 # Tool steps (synthesis, layout, simulation runs, equivalence)
 include tools/tools.mk
@@ -35,15 +35,22 @@ lint:
 early: $(BUILD)/pnr/3_place.def
 	signoff run signoff/ioc.toml -j $(THREADS) --early $(BUILD)/pnr/3_place.def
 
-# Release 1.1: build release 1.0's layout, apply ECO 1 to it, build the hand-off
-# views of the ECO's layout, run the whole sign-off of the ECO's configuration,
-# then the project's own checks on the ECO's netlist and layout; every one
-# runs, and any failure fails the target
+# Release 2.0: release 1.1's netlist on the compact outline, from synthesis to
+# its hand-off views, then the whole sign-off of its configuration and the
+# project's own checks on its netlist and layout; every one runs, and any
+# failure fails the target
 SIGNOFF_SCRIPTS := xcheck scan-shift switch-sim check-floorplan clock-report macro-hold-cells hold-cells \
     handoff-sdc-compare handoff-arcs
 # SIGNOFF_FLAGS passes --record or --release to the sign-off
 SIGNOFF_FLAGS ?=
-signoff: eco1-handoff
+signoff: compact-handoff
+	@status=0; signoff run signoff/ioc_compact.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	exit $$status
+
+# Release 1.1: release 1.0's layout with ECO 1, its hand-off views, the whole
+# sign-off of the ECO's configuration and the project's checks on the ECO
+signoff-1.1: eco1-handoff
 	@status=0; signoff run signoff/ioc_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status

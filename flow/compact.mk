@@ -55,3 +55,9 @@ compact-pictures: compact-layout
 	@$(MAKE) --no-print-directory picture routed-picture $(COMPACT_VARS)
 	convert $(COMPACT_DIR)/pnr/layout.png -resize 640x -colors 64 PNG8:runs/compact-placed.png
 	convert $(COMPACT_DIR)/route/routed.png -resize 640x -colors 64 PNG8:runs/compact-routed.png
+
+# Every spare cluster with its place on the routed layout
+.PHONY: spare-report
+spare-report: compact-layout
+	@LAYOUT_VARIANT=compact RESULT_DIR=$(COMPACT_DIR)/pnr SPARE_DEF=$(COMPACT_FINAL).def \
+	    $(OPENROAD) -no_splash -exit scripts/spare_report.tcl | grep -E "^spares: "
