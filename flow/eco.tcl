@@ -98,6 +98,40 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Route again every net on which the final check found a marker
+set markers ""
+if {[file exists $route_dir/6_final_drc.rpt]} {
+    set marker_file [open $route_dir/6_final_drc.rpt]
+    set markers [read $marker_file]
+    close $marker_file
+}
+# A via that lands on a macro pin's M4 stub leaves it shorter than the
+# minimum area, and the stub then reaches into the macro up to its supply
+# stripe. M5 is blocked over such a pin and out into the channel, so that the
+# router reaches it along M4 from there.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set dbu [$block getDbUnitsPerMicron]
+foreach name [lsort -unique [regexp -all -inline {net:[^ \n]+} $markers]] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed_nets [$net getName] $net
+    puts "eco: [$net getName] has a router marker"
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$iterm getBBox]
+        set reach [expr {round($eco_pin_channel_reach * $dbu)}]
+        set inside [expr {round($pin_blockage_reach * $dbu)}]
+        if {[$pin xMin] == [[$inst getBBox] xMin]} {
+            odb::dbObstruction_create $block $m5 [expr {[$pin xMin] - $reach}] [$pin yMin] \
+                [expr {[$pin xMax] + $inside}] [$pin yMax]
+        } else {
+            odb::dbObstruction_create $block $m5 [expr {[$pin xMin] - $inside}] [$pin yMin] \
+                [expr {[$pin xMax] + $reach}] [$pin yMax]
+        }
+        puts "eco: M5 blocked over [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+}
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -6,3 +6,7 @@
 # 2 ps more in hand.
 set eco_hold_margin 12               ;# ps
 set eco_slew_margin 10               ;# percent of each slew limit
+
+# M5 is blocked this far out into the channel over a macro pin whose net
+# the router left with a marker, so that the pin is reached along M4
+set eco_pin_channel_reach 0.250      ;# um

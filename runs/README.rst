@@ -135,6 +135,38 @@ of each.
      - 62,742; 656 cells added by the ECO
      - 8,928 (sign-off)
 
+   * - ``compact-A`` (release 2.0's outline, rows with a west edge
+       channel)
+     - ECO 1 patch (flow 911d8f6)
+     - placement
+     - +104.5 / +72.4
+     - 0
+     - not run
+     - 0 (1.5% of the die over 100%, tightest 117%)
+     - not run
+     - 56,001 (placed)
+     - not recorded
+   * - ``compact-B`` (byte-enable macro stacked on a header macro)
+     - ECO 1 patch (flow of trial B, not kept)
+     - placement
+     - +42.2 / +70.0
+     - 0
+     - not run
+     - 0 (2.1% over 100%, tightest 119%)
+     - not run
+     - 56,048 (placed)
+     - not recorded
+   * - ``compact-C`` (A with a lower io band)
+     - ECO 1 patch (flow of trial C, not kept)
+     - placement
+     - +38.4 / +68.0
+     - 0
+     - not run
+     - 0 (1.5% over 100%, tightest 117%)
+     - not run
+     - 55,602 (placed)
+     - not recorded
+
 The routed rows from ``ports`` to the first ``eco`` are recorded in
 ``first-signoff.rst``, and the last in the records "Hold cells by class,
 flow against sign-off, and the thinnest setup path" and "Release 1.0", with
