@@ -38,6 +38,104 @@ its clock and scan connections stay. To use a gate, move its inputs from the
 tie net and connect its output. ``make spare-report`` lists every cluster
 with its place on the routed layout.
 
+Release 2.0's LEF abstract (``make handoff-abstract`` with the variables of
+``make compact-handoff``) has the same signal pins on each edge and layer as
+release 1.1's (north 597 on M5 and 596 on M7, south 674 on each, west 57 on
+M4 and 61 on M6), and 34 straps each of VDD and VSS on M9, 0.8 um wide, from
+y = 1.611 to 147.969 um. Every layer from M1 to M9 and the six implant layers
+are blocked over the whole outline, as before.
+
+Balance your clocks to release 2.0's insertion delays below, measured as
+under Clock insertion delay (``make handoff-insertion`` with the variables of
+``make compact-handoff``, commit 8dce5c3). All three trees are 13 to 15 ps
+shorter at their latest sinks in FULL at SS than release 1.1's, because the
+die is smaller and the macro clock pins are now clocked with the registers
+rather than a leaf buffer later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - domain
+     - clock port
+     - sinks
+     - SS earliest (ps)
+     - SS latest (ps)
+     - FF earliest (ps)
+     - FF latest (ps)
+   * - FULL
+     - mesh
+     - ``clk_mesh``
+     - 9447
+     - 182.2
+     - 277.9
+     - 111.6
+     - 174.8
+   * - FULL
+     - io
+     - ``clk_io_g5``
+     - 1552
+     - 163.7
+     - 225.8
+     - 97.9
+     - 149.9
+   * - FULL
+     - reg
+     - ``clk_reg``
+     - 462
+     - 125.1
+     - 160.4
+     - 75.3
+     - 98.8
+   * - HALF
+     - mesh
+     - ``clk_mesh_half``
+     - 9447
+     - 188.5
+     - 282.5
+     - 116.0
+     - 178.1
+   * - HALF
+     - io
+     - ``clk_io_g4``
+     - 1552
+     - 169.8
+     - 230.4
+     - 101.9
+     - 152.6
+   * - HALF
+     - reg
+     - ``clk_reg``
+     - 462
+     - 125.1
+     - 160.4
+     - 75.3
+     - 98.8
+   * - SHIFT
+     - mesh
+     - ``tclk``
+     - 9447
+     - 188.4
+     - 281.5
+     - 115.5
+     - 177.0
+   * - SHIFT
+     - io
+     - ``tclk``
+     - 1552
+     - 180.9
+     - 241.8
+     - 109.1
+     - 160.4
+   * - SHIFT
+     - reg
+     - ``tclk``
+     - 462
+     - 128.8
+     - 160.4
+     - 77.6
+     - 98.8
+
 Pins and clocks
 ---------------
 
