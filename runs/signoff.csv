@@ -15,6 +15,23 @@ ioc,setup_slack_ns,0.026707
 ioc,synth_cells,47229
 ioc,timed_endpoints,77478
 ioc,wire_length_um,633421
+ioc_compact,bench_inbound_lines_per_kcycle,1000
+ioc_compact,bench_outbound_lines_per_kcycle,1000
+ioc_compact,bench_unaligned_lines_per_kcycle,929
+ioc_compact,cell_area_um2,8997.38
+ioc_compact,core_area_um2,26868
+ioc_compact,die_area_um2,27947.5
+ioc_compact,die_aspect,1.2491
+ioc_compact,excepted_endpoints,1422
+ioc_compact,exceptions,43
+ioc_compact,hold_slack_ns,0.011443
+ioc_compact,max_delays_ns,14.176
+ioc_compact,period_ns,1.176
+ioc_compact,power_mw,250.735
+ioc_compact,setup_slack_ns,0.01401
+ioc_compact,synth_cells,47695
+ioc_compact,timed_endpoints,78489
+ioc_compact,wire_length_um,627782
 ioc_eco1,bench_inbound_lines_per_kcycle,1000
 ioc_eco1,bench_outbound_lines_per_kcycle,1000
 ioc_eco1,bench_unaligned_lines_per_kcycle,929
