@@ -167,10 +167,24 @@ of each.
      - 55,602 (placed)
      - not recorded
 
+   * - ``compact`` (release 2.0: trial A's floorplan, the macro clock
+       feed of trial T2, the ECO's marker reroute)
+     - ECO 1 patch (flow 8dce5c3)
+     - ECO, GDS, hand-off views, whole sign-off: SIGNOFF PASS
+     - +14.0 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FULL at FF)
+     - 0 after the tree (12 markers after routing, 0 after the ECO)
+     - 0
+     - 62,954; 6,582 hold cells, 774 spares
+     - 8,997 (sign-off)
+
 The routed rows from ``ports`` to the first ``eco`` are recorded in
 ``first-signoff.rst``, and the last in the records "Hold cells by class,
 flow against sign-off, and the thinnest setup path" and "Release 1.0", with
 each sign-off miss, its cause and its fix. The ECO's row is recorded in
 "ECO 1, poisoned completion log" and "Release 1.1". ``signoff.csv`` holds
-the main figures of the last whole run of each configuration (``ioc`` and
-``ioc_eco1``), written by ``signoff run --record``.
+the main figures of the last whole run of each configuration (``ioc``,
+``ioc_eco1`` and ``ioc_compact``), written by ``signoff run --record``. The
+compact rows are recorded in "Compact floorplan trials", "Release 2.0
+closure" and "Release 2.0".

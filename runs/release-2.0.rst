@@ -1,0 +1,171 @@
+Release 2.0
+===========
+
+Release 2.0 is release 1.1's netlist on the compact outline (records
+"Compact floorplan trials" and "Release 2.0 closure"). This record holds the
+whole sign-off of its configuration ``signoff/ioc_compact.toml`` with
+``--record``, the project's checks, the check that releases 1.0 and 1.1
+still build unchanged, the comparison with release 1.1, and the release run
+made from a fresh clone. All times are wall-clock times on this machine (15
+cores).
+
+Whole run with --record
+-----------------------
+
+``signoff run signoff/ioc_compact.toml -j 11 --record`` on the closing
+layout ``build/compact/route/7_eco`` of commit 8dce5c3 gave ``SIGNOFF PASS``
+in 7,152 s: 28 checks passed, none failed; ``frozen``, ``antenna``,
+``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable. It wrote
+the 17 rows of ``ioc_compact`` to ``runs/signoff.csv`` (commit d51f90c).
+Lines from its report:
+
+.. code-block:: text
+
+   goals die_area_um2 | 27948 (at most 27972)
+   goals die_aspect/min | 1.2491 (at least 1.225)
+   goals die_aspect/max | 1.2491 (at most 1.275)
+   slack setup/full/SS | 0.01401 ns (at least 0), io_out_ready to u_ob_xbuf.read_poisoned$_DFFE_PP_/D
+   slack hold/full/SS | 0.02714 ns (at least 0), io_out_ready to u_io_tx.out_valid$_DFF_P_/D
+   ir drop/VSS | 1.9067 % (at most 3), 13.3 mV at u_tracker.u_tag.u_macro (93.42, 132.336)
+   power total | 250.7 mW on the run test=workload, mode full, corner TT
+   mutants all | 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   mutants control | 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   drc deck | ran 258 rules
+   exceptions reasons | 0 of 43 exceptions have no reason
+
+The sign-off's note on the exceptions still lists the hold false paths into
+the synchronizer first stages, into the held data's read registers and into
+the clock switches' synchronizers as in need of the project's proof. Their
+proof is in ``constraints/crossings.sdc`` and the integration notes ("Timing
+exceptions"), and ``make check-floorplan`` holds its premise on the layout.
+Mutant survivor 8 of release 1.1 is caught here, by the flood of poisoned
+beats that commit 92efdbf added to the bench; survivors 99 and 102 remain.
+
+Project checks
+--------------
+
+``make compact-checks`` on the same layout (commit 8dce5c3, with the
+hand-off views of ``make compact-handoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scan-shift``
+     - PASS: 300 of 300 bits on each of the 16 chains of the routed netlist,
+       the longest 752 flops
+   * - ``switch-sim``
+     - PASS: 100 round trips on the routed netlist, 2,593 snoops, 791 RspFwd
+   * - ``check-floorplan``
+     - PASS: 13 items on the routed layout, among them start utilization
+       63.18% (cells, taps and macros), core 183.600 x 146.340 um, die
+       27,947.5 um2, the channels and the 8.00 um edge channel, 774 spare
+       cells in 43 clusters with every input tied low, and the crossing
+       exceptions' premise (109 first stages, 2 of them on a chain)
+   * - ``clock-report``
+     - PASS: 0 misses; latest 307.0 ps (mesh, SHIFT at SS), skew at most
+       61.5 ps (mesh), io 33.3 ps, reg 7.4 ps
+   * - ``macro-hold-cells``, ``hold-cells``
+     - 2,395 ahead of macro inputs; 6,582 in all (macro 2,407, scan 571,
+       port 2,731, register 432, other 441)
+   * - ``handoff-sdc-compare``, ``handoff-arcs``
+     - PASS: 0 differences in 42 rows; the nine Liberty views agree on 2,659
+       pins, 0 failures
+   * - ``eco1-xcheck``, ``eco1-xcheck-netlist``
+     - PASS on release 1.1's RTL and on release 2.0's routed netlist: 800
+       mesh, 941 io and 92 reg cycles, 0 unknown outputs
+
+The checks that changed for this layout were each seen to fail on a bad
+input: ``check-floorplan-fault`` (a macro turned the other way) and
+``check-floorplan-spare-fault`` (an open spare input) on trial A's placement
+and in CI, and ``scan-shift-fault`` in CI.
+
+Releases 1.0 and 1.1 unchanged
+------------------------------
+
+A clone of commit 8dce5c3 with an empty ``build/`` ran ``make eco1-layout
+build/route/7_eco.gds``, which built release 1.0's layout and ECO 1 from
+synthesis, in 1,944 s on 8 threads a stage, beside the whole run above. Both routed DEFs are byte for
+byte the recorded ones:
+
+.. code-block:: text
+
+   c597026d429e91ab8b7f7511350ee16d6661c566884035c090df0571f832ccfd  build/route/7_eco.def
+   1997768f9c9a1e71396d607e49a1877a46b422a929a371913a560c753fe4f195  build/eco1/route/8_eco1.def
+
+Their GDS files differ from the recorded ones, because each carries the time
+at which it was written; their content was not compared.
+
+Release 2.0 against release 1.1
+-------------------------------
+
+Release 1.1's figures are those of its release run, release 2.0's those of
+the whole run above and the project's checks on the same layouts. Cells by
+kind are counted from the COMPONENTS of ``8_eco1.def`` and ``7_eco.def`` by
+name and master, fill and taps aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 2.0
+   * - die
+     - 196.776 x 157.950 um, 31,080.8 um2
+     - 186.840 x 149.580 um, 27,947.5 um2 (-10.08%)
+   * - core
+     - 29,942.0 um2
+     - 26,868.0 um2
+   * - utilization with the macros (sign-off)
+     - 60.67%
+     - 67.78%
+   * - cell area (sign-off)
+     - 8,927.9 um2
+     - 8,997.4 um2
+   * - cells
+     - 62,742
+     - 62,954
+   * - logic, flops and clock gates, buffers, clock buffers, ties
+     - 38,180; 11,368; 4,257; 489; 1,461
+     - 37,701; 11,368; 4,574; 493; 1,462
+   * - spare cells
+     - none
+     - 774 (86 flops, 559 gates, 129 ties)
+   * - hold cells: macro, port, scan, register, other, all
+     - 2,800; 2,504; 550; 291; 842; 6,987
+     - 2,407; 2,731; 571; 432; 441; 6,582
+   * - SLVT share of the routed netlist
+     - 2.64%
+     - 1.13%
+   * - wire length, vias (sign-off)
+     - 638,726 um; 705,002
+     - 627,782 um; 708,482
+   * - setup at SS: FULL, HALF, SHIFT
+     - +24.5, +365.5, +365.5 ps
+     - +14.0, +358.7, +358.7 ps
+   * - setup at TT and FF, FULL
+     - +139.5, +196.3 ps
+     - +138.9, +202.5 ps
+   * - hold at FF: FULL, HALF, SHIFT
+     - +6.7, +6.7, +6.7 ps
+     - +11.4, +11.4, +12.6 ps
+   * - hold at SS and TT, FULL
+     - +28.8, +15.3 ps
+     - +27.1, +19.1 ps
+   * - latest clock arrival (``clock-report``)
+     - 320.4 ps (mesh, SHIFT at SS)
+     - 307.0 ps (mesh, SHIFT at SS)
+   * - skew at SS: mesh, io, reg
+     - 48.5, 57.4, 20.3 ps
+     - 61.5, 29.0, 7.1 ps
+   * - static IR drop, worst rail
+     - 2.17% (15.2 mV)
+     - 1.91% (13.3 mV)
+   * - power on the workload, FULL at TT
+     - 250.5 mW (235.7 in the macros, 3.13 leakage)
+     - 250.7 mW (235.7 in the macros, 3.12 leakage)
+
+The worst drop stays at the tag macro, and it fell although the cells
+stand closer; the cause was not analysed. The mesh skew rose because the macro clock pins are now clocked
+early rather than late; io and reg skew fell for the same reason.
