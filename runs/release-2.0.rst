@@ -169,3 +169,54 @@ name and master, fill and taps aside.
 The worst drop stays at the tag macro, and it fell although the cells
 stand closer; the cause was not analysed. The mesh skew rose because the macro clock pins are now clocked
 early rather than late; io and reg skew fell for the same reason.
+
+CI rehearsal
+------------
+
+A clean clone of commit 1cb55f6 ran ``bash .ci/run`` with an empty ``HOME``
+and no environment beyond ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
+``PYTHON_EXE``: 19 of 19 steps passed in 1,120 s, while the release run's
+timing audits ran beside it. The longest group was the function checks of
+releases 1.0 and 1.1 (482 s and 618 s, one after the other), and release
+2.0's early sign-off took 492 s. An earlier rehearsal of commit 7ce6081
+failed one step, a sign-off run of release 2.0's lock check alone, which
+judges nothing where the checkout has no lock folder beside it; commit
+1cb55f6 runs the design check with it.
+
+Release run
+-----------
+
+The repository was cloned at commit d51f90c, which adds the record's rows to
+``runs/signoff.csv``, into a new folder with ``build/`` a link to an empty
+folder. One invocation, ``make -j 4 signoff THREADS=13
+SIGNOFF_FLAGS=--release``, started at 01:08:51 and ended at 03:27:00
+(8,289 s). It applied the ECO's patches, synthesized release 1.1's RTL, built
+the compact layout on 8 threads a stage and its hand-off views, ran the whole
+sign-off with ``--release`` (6,621 s) and then the project's checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS ioc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The routed DEF equals the closing run's byte for byte
+(``edecd22ccf6961ff56b5103d4f87ae573967bdab9527f4e2c745c6611f49a854``).
+``record`` compared 17 figures with the rows of ``ioc_compact`` and found
+each equal to its recorded value (19 of 19 items with the two list items):
+the bench figures (1000, 1000, 929), synthesized cells (47,695), die, core
+and cell area (27,947.5, 26,868.0 and 8,997.4 um2), the die shape (1.2491),
+wire length (627,782 um), power (250.74 mW), setup and hold slack (+14.01
+and +11.44 ps), timed endpoints (78,489), exceptions (43), excepted
+endpoints (1,422), the longest bound (14.176 ns) and the period. Every
+project check after it passed with the figures of the section above:
+scan-shift, switch-sim, check-floorplan, clock-report (0 misses),
+macro-hold-cells (2,395), hold-cells (6,582), handoff-sdc-compare (0
+differences in 42 rows), handoff-arcs (0 failures), and the four-state check
+on the RTL and on the routed netlist.
+
+Not run for release 2.0
+-----------------------
+
+The ``-fault`` targets of the hand-off checks and of the clock report were
+not run on release 2.0's views. The protocol models were not run, since the
+function is release 1.1's. No useful skew or other change for the port hold
+class was tried.
