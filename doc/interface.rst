@@ -846,17 +846,24 @@ A request accepted in the first io cycle after an io reset ends, and a register
 access in the first reg cycle after a register reset ends, are served
 normally.
 
-ERROR.POISON_SENT and POISONED are cleared by a register reset alone. A read
-of either in the first reg cycle after a register reset ends returns 0. A
-poisoned beat that leaves more than five reg cycles before ``rst_reg_n``
-rises is not counted, one that leaves more than five reg cycles after it
-rises is counted, and one in between may or may not be counted. An io reset
-or a mesh reset alone leaves both unchanged, and so do the two together
-while ``rst_reg_n`` stays high. The beats that such a reset withdraws or
-drops never leave, so they are not counted, and every poisoned beat that
-left before the reset is counted. A read in the first reg cycle after an io
-or mesh reset ends returns the values from before the reset, apart from
-beats that left less than six reg cycles before the read, as above.
+LINES_OUT, ERROR.POISON_SENT and POISONED are cleared by a register reset
+alone. A read of any of them in the first reg cycle after a register reset
+ends returns 0. A beat that leaves more than five reg cycles before
+``rst_reg_n`` rises is not counted, one that leaves more than five reg
+cycles after it rises is counted, and one in between may or may not be
+counted. An io reset or a mesh reset alone leaves all three unchanged, and
+so do the two together while ``rst_reg_n`` stays high, whichever falls or
+rises first and with one inside the other. The beats that such a reset
+withdraws or drops never leave, so they are not counted, and every beat
+that left before the reset is counted. A read in the first reg cycle after
+an io or mesh reset ends returns the values from before the reset, apart
+from beats that left less than six reg cycles before the read, as above.
+
+While all three resets are asserted together, the io side's counts of sent
+and poisoned beats are cleared as well. LINES_OUT and POISONED then read 0
+after the register reset ends, provided that the three resets are asserted
+together for at least eight reg cycles, as at power-on. A shorter overlap of
+all three may leave up to 63 in either counter.
 
 Requests that meet
 ------------------
@@ -909,6 +916,17 @@ for the earlier writes to become visible (about 37 mesh cycles). The combined
 rate is measured with bursts of 256 full-line writes alternating with four
 4 KB reads. Their sum is then at least 900 lines per 1000 mesh cycles, and
 each direction gets at least 400. A finer mix runs slower.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 keeps LINES_OUT across an io reset and a mesh reset that
+overlap while ``rst_reg_n`` stays high. In releases 1.0 to 2.0 the io side
+cleared its count of sent beats whenever the io and mesh resets overlapped,
+so that such a pair of resets left LINES_OUT unchanged only when the count
+was 64 or more below a multiple of 65,536, and otherwise added the
+difference (at most 63) to LINES_OUT. Nothing else that is seen at the ports
+or registers changes.
 
 Changes in release 1.1
 ----------------------
