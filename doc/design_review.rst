@@ -296,3 +296,72 @@ did not have, as the fix column says.
      - minor
      - Corrected to sign-off's figure and 287 nm.
      - none needed
+
+Review of ECO 2
+---------------
+
+The plan of ECO 2 (LINES_OUT across io and mesh resets) was reviewed after
+a trial of the ECO stage and before the bench patch and the sign-off,
+against the requirements, the specification, the interface and the plan
+alone. The reviewer worked overlapping io and mesh resets in both orders and
+nested, a register reset inside them, a reset during a mode change, the
+count's wrap, mixed Gray codes (every 16-bit count with every mix of its old
+and new code), the restitched scan hop and release 2.0's worst setup path.
+R1 and R2 rest on a reading of the reset synchronizer that its RTL does not
+bear out, as the fix column says. R3, R4 and R9 concern text that predates
+the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 6 ns pulse on ``rst_reg_n`` between two reg edges, inside an io and mesh overlap, is missed by the register domain but clears the io count, so the counters are neither cleared nor kept.
+     - serious
+     - None needed in the design. ``reset_sync`` clears its two synchronizer flops asynchronously, so a pulse between two edges reaches the domain at the second edge, as it reaches the io domain. The interface now says so, and the specification's Resets section describes the synchronizer as built.
+     - bench run ``mesh_reg_reset`` (register reset inside the io and mesh overlap)
+   * - R2
+     - The specification's synchronizer (two synchronizer flops, then two plain flops) enters reset 3 to 4 cycles after the port falls, not 2 as the interface says.
+     - serious
+     - The specification's text was wrong, not the interface: the first two flops are cleared at once, so the domain enters reset at the second edge after the fall and leaves it at the fourth after the rise. The specification now says so.
+     - bench runs ``io_reset`` and ``mesh_reg_reset`` (no transfer accepted from the second cycle of a reset)
+   * - R3
+     - All three resets together, in HALF: the switches go to FULL, and the interface's register reset row says that MODE takes MODE_STATUS and no switch moves.
+     - serious
+     - MODE is reset only by the power-on synchronizer, so all three resets together give MODE 0 and both switches on FULL. The interface now calls that case a power-on reset with that outcome, and the register reset row says that MODE keeps its value.
+     - four-state check (all three resets at once, MODE and STATUS read 0); bench run ``mesh_reg_reset``
+   * - R4
+     - A register reset between a MODE write and the MODE_STATUS match clears CTRL.QUIESCE while the switches move, and the interface gives no outcome.
+     - serious
+     - MODE is kept through a register reset, so the switches complete the change. The interface now forbids the case and gives that outcome. The RTL is not changed.
+     - none: the case is a usage rule, and no bench run asserts ``rst_reg_n`` during a switch
+   * - R5
+     - The release notes say that release 2.0's clear added at most 63, but a Gray code sampled halfway through the jump to zero can add up to 96, at most counts.
+     - minor
+     - Reworded in the interface's changes and in the plan. The bound of a short overlap of all three resets is now 96.
+     - none needed
+   * - R6
+     - The plan's table gave +18.2 ps as release 2.0's worst setup but +14.0 ps on its worst path, and called the binding paths mesh paths.
+     - minor
+     - +18.2 ps is the layout flow's extraction and +14.0 ps sign-off's. The table now says which is which, and the ECO's record gives sign-off's slack on both ``io_out_ready`` paths.
+     - ``timing`` of the whole sign-off of ``signoff/ioc_eco2.toml``
+   * - R7
+     - The plan counted 2 pins moved where the ECO moves 7.
+     - minor
+     - The plan now counts 2 logic and 5 scan pins.
+     - the ECO stage's log
+   * - R8
+     - An overlap after a few thousand beats gives a jump of 64 or more, which the register domain drops, so release 1.1's RTL passes the overlap test.
+     - minor
+     - The bench brings the io count to 65,500 beats before the overlap cases, so release 1.1's RTL adds the jump.
+     - bench run on release 1.1's RTL, which fails (runs/eco2.rst)
+   * - R9
+     - With io and mesh resets overlapping, neither row says when ``io_in_ready`` and ``io_out_valid`` reopen or what happens to reads accepted before either.
+     - minor
+     - The interface now gives the fate of those reads and writes, the ERROR bits and the condition for reopening. It gives no cycle bound, which stays open.
+     - bench overlap runs, which go on with traffic after the resets, so a hang fails them

@@ -61,7 +61,7 @@ hand.
      - 3
    * - rewiring taken
      - net ``_040223_`` (AND2 ``_076618_`` of the QN outputs of ``u_io_rst.hold[1]`` and ``u_buf_rst.hold[1]``, both resets asserted) gives its two loads to net ``_008924_`` (QN of ``u_io_count_rst.hold[1]``, power-on reset asserted)
-   * - pins moved
+   * - pins moved for the count
      - 2, ``_076619_/C`` (OR3 of ``count[0]``'s input) and ``_076623_/A`` (INVx5 that drives the clear of the other 31 inputs)
    * - distance from the new driver to the loads
      - 31.1 um
@@ -77,7 +77,8 @@ In chain 2 the two first stages follow ``u_regs.u_sync_io_idle.stage[1]``
 and precede ``u_regs.u_sync_io_on_b.stage[1]``. The ECO moves the SI pin of
 ``u_sync_io_on_b.stage[1]`` onto the QN net of ``u_sync_io_idle.stage[1]``,
 and ties the SE and SI pins of both first stages low. Two inverting stages
-leave the chain, so the chain's parity does not change. The tie nets are the
+leave the chain, so the chain's parity does not change. With the two pins
+of the count, the ECO moves seven pins: two of logic and five of scan. The tie nets are the
 spare clusters' own (``spare_<domain>_<cluster>_tie_<n>``): the ECO takes
 the nearest one with room for two more loads, of any domain, because a tie
 net carries a constant. Each tie cell keeps at most 12 loads. The two nearest
@@ -127,8 +128,7 @@ V9 keep their masks, and the sign-off configuration lists them as frozen.
 Timing of the touched paths
 ---------------------------
 
-Every touched path lies in the io or register domain, away from the mesh
-paths that bind release 2.0. The figures are the layout flow's own timing
+Every touched path lies in the io or register domain. The figures are the layout flow's own timing
 on its extraction, before and after a trial of the ECO stage; sign-off's
 figures come from its own run.
 
@@ -147,14 +147,16 @@ figures come from its own run.
    * - ``u_sync_io_idle.stage[1]`` to ``u_sync_io_on_b.stage[1]/SI``, SHIFT
      - not a path
      - 18.9 ps of hold slack at FF in SHIFT (QN to SI, 2.3 ps of wire)
-   * - ``io_out_ready`` to ``u_ob_xbuf.read_poisoned``, SS, FULL (release 2.0's worst)
-     - +14.0 ps
-     - unchanged, because no cell or net on it changes
+   * - ``io_out_ready`` to ``u_ob_xbuf.read_poisoned``, SS, FULL (release 2.0's worst at sign-off, +14.0 ps there)
+     - +18.2 ps
+     - +18.2 ps, because no cell or net on it changes
 
 ``io_out_ready`` also reaches ``u_io_tx.count`` through the AND-OR gates
 whose side input the rewiring moves. Those gates, their sizes and their
 other inputs stay, so the path's delay changes only by the slew of the
-clear net. Any repair would use spare cells and wires alone.
+clear net and by coupling to the new wires. Sign-off's figures for both
+``io_out_ready`` paths after the ECO are in the ECO's record. Any repair
+would use spare cells and wires alone.
 
 Tests
 -----

@@ -840,7 +840,23 @@ its first message.
    * - rst_mesh_n
      - The tracker, the owned lines, the credit counts and both crossing buffers are cleared. Accepted writes and reads that had not completed are lost. The mesh stop's channel ends are reset with it, messages sent by either side from the cycle in which the port falls are lost, and the home takes every grant held by the IOC as given up without data. ``io_in_ready`` and ``io_out_valid`` stay 0 until both the mesh domain and the buffers' io sides are out of reset. ERROR.MESH_RESET is set if the IOC was not quiesced.
    * - rst_reg_n
-     - CTRL, ERROR and the counters are cleared. MODE takes the value of MODE_STATUS, so no switch moves.
+     - CTRL, ERROR and the counters are cleared. MODE keeps its value, so no switch moves.
+
+Each reset is taken at the second clock edge after its port falls, even
+when the pulse is shorter than one clock cycle, because the reset
+synchronizer clears its first two flops at once. When ``rst_io_n`` and ``rst_mesh_n`` overlap, each has the outcome
+of its own row: accepted reads that had not completed get no completion,
+accepted writes that had not become visible are lost, and ERROR.IO_RESET and
+ERROR.MESH_RESET are set if the IOC was not quiesced. ``io_in_ready`` and
+``io_out_valid`` stay 0 until both resets have ended and the io side has
+dropped the completions of the marked reads. No cycle bound is given for
+this case. When all three resets are asserted together, the IOC takes a
+power-on reset: the clock switches select FULL, and MODE and STATUS bits 2
+and 1 read 0 afterwards.
+
+``rst_reg_n`` must not be asserted between a MODE write and the moment
+MODE_STATUS matches MODE. If it is, the switches still complete the change,
+because MODE is kept, but CTRL.QUIESCE is cleared while they move.
 
 A request accepted in the first io cycle after an io reset ends, and a register
 access in the first reg cycle after a register reset ends, are served
@@ -863,7 +879,7 @@ While all three resets are asserted together, the io side's counts of sent
 and poisoned beats are cleared as well. LINES_OUT and POISONED then read 0
 after the register reset ends, provided that the three resets are asserted
 together for at least eight reg cycles, as at power-on. A shorter overlap of
-all three may leave up to 63 in either counter.
+all three may leave up to 96 in either counter.
 
 Requests that meet
 ------------------
@@ -922,11 +938,12 @@ Changes in release 2.1
 
 Release 2.1 keeps LINES_OUT across an io reset and a mesh reset that
 overlap while ``rst_reg_n`` stays high. In releases 1.0 to 2.0 the io side
-cleared its count of sent beats whenever the io and mesh resets overlapped,
-so that such a pair of resets left LINES_OUT unchanged only when the count
-was 64 or more below a multiple of 65,536, and otherwise added the
-difference (at most 63) to LINES_OUT. Nothing else that is seen at the ports
-or registers changes.
+cleared its count of sent beats whenever the io and mesh resets overlapped.
+The register domain then added the jump to zero when it was below 64, and
+could add up to 96 through a Gray code that it sampled halfway through the
+jump, at most counts. Nothing else that is seen at the ports or registers
+changes. Release 2.1 also states the outcome of overlapping resets and of a
+register reset during a mode change, which were not given before.
 
 Changes in release 1.1
 ----------------------

@@ -253,9 +253,10 @@ Resets
 
 The three resets ``rst_mesh_n``, ``rst_io_n`` and ``rst_reg_n`` are
 asynchronous and active low. Each is taken into its domain by a
-``reset_sync`` that asserts and releases synchronously: two synchronizer
-flops followed by two plain flops, whose output is the domain's synchronous
-reset. Synchronous assertion keeps a reset that falls just before a clock
+``reset_sync``: two synchronizer flops, cleared at once by the port,
+followed by two plain flops that retime both edges and give the domain's
+synchronous reset. The domain enters reset at the second clock edge after
+the port falls and leaves it at the fourth edge after the port rises. Synchronous assertion keeps a reset that falls just before a clock
 edge from reaching some flops of a pointer in one cycle and others in the
 next. The io side of both crossing buffers is reset by ``rst_mesh_n`` taken
 into the io clock, never by ``rst_io_n``, because a reset of one side must
