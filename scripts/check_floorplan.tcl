@@ -406,10 +406,24 @@ dict for {index chain} $chains {
         lappend scan_faults "chain $index does not reach [dict get $chain out]"
     }
 }
+# A scan flop taken off its chain by a metal-only ECO keeps its master, with
+# SE and SI tied low
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    return [string match TIELO* [[[[$net getFirstOutput] getInst] getMaster] getName]]
+}
 set unlisted 0
+set held 0
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $listed [$inst getName]]} {
-        incr unlisted
+        if {[tied_low [$inst findITerm SE]] && [tied_low [$inst findITerm SI]]} {
+            incr held
+        } else {
+            incr unlisted
+        }
     }
 }
 if {$unlisted} {
@@ -430,7 +444,7 @@ if {![regexp -line {^set chain_domains \{([^\}]*)\}} $sdc_text -> sdc_domains]} 
 }
 verdict "scan chains" [expr {[llength $scan_faults] == 0}] \
     [expr {[llength $scan_faults] ? [join [lrange $scan_faults 0 4] "; "] \
-               : "[dict size $chains] chains, each within one domain, flops by domain: $counts"}]
+               : "[dict size $chains] chains, each within one domain, flops by domain: $counts[expr {$held ? ", $held scan flops off the chains with SE and SI tied low" : ""}]"}]
 
 # The premise of the crossing exceptions in SHIFT: each synchroniser first
 # stage in a domain is either on a chain, where scan_en deselects its D pin,
@@ -479,6 +493,20 @@ foreach inst [$block getInsts] {
     if {[llength $loads] != 1 || ![regexp {^(.*)/D$} [lindex $loads 0] -> second] || ![dict exists $listed $second]} {
         lappend sync_faults "$name drives $loads"
     }
+}
+# From release 2.1 no synchroniser first stage may stand on a chain
+if {[info exists ::env(SCAN_FIRST_STAGES_OFF)] && $::env(SCAN_FIRST_STAGES_OFF)} {
+    set chained_names {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {sync.*\.stage\\?\[0\\?\]} $name] && ![string match u_*_ckmux.* $name] &&
+            [dict exists $listed $name]} {
+            lappend chained_names $name
+        }
+    }
+    verdict "synchroniser first stages off the chains" [expr {[llength $chained_names] == 0 && $first_count > 0}] \
+        [expr {[llength $chained_names] ? "[llength $chained_names] on a chain: [join [lrange $chained_names 0 4] {, }]" \
+                   : "none of $first_count on a chain"}]
 }
 set read_count 0
 foreach inst [$block getInsts] {
