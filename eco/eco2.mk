@@ -80,3 +80,14 @@ eco2-scan-rule-fault: compact-layout
 	else \
 	    cat $(ECO2_DIR)/cases/scan_rule_check.log; echo "eco2-scan-rule-fault: the check failed, but not on the scan rule"; exit 1; \
 	fi
+
+# Picture of the wires that the ECO changed, with the cells on them
+.PHONY: eco2-pictures
+$(ECO2_DIR)/route/eco2_nets.png: $(ECO2_DIR)/route/8_eco2.def flow/eco2_image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO2_DIR)/route/8_eco2.def IMAGE_FILE=$@ ECO2_NETS=$(ECO2_DIR)/route/8_eco2_nets.txt \
+	    LAYOUT_VARIANT=compact $(OPENROAD) -no_splash -exit flow/eco2_image.tcl > $(ECO2_DIR)/route/eco2_image.log 2>&1 \
+	    || { tail -20 $(ECO2_DIR)/route/eco2_image.log; exit 1; }
+	@grep -E "^eco2-image: " $(ECO2_DIR)/route/eco2_image.log
+
+eco2-pictures: $(ECO2_DIR)/route/eco2_nets.png
+	convert $< -resize 640x -colors 64 PNG8:runs/eco2-nets.png

@@ -187,6 +187,22 @@ dict for {name net} $changed_nets {
     }
 }
 puts "eco2: [dict size $changed_nets] nets to route again: [lsort [dict keys $changed_nets]]"
+set net_file [open $eco2_route_dir/8_eco2_nets.txt w]
+puts $net_file [join [lsort [dict keys $changed_nets]] \n]
+close $net_file
+
+# Hold the wires of every other net. Without this the router's last
+# iterations moved vias on M5 to M7 of three clock port nets, which the ECO
+# does not touch.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[dict exists $changed_nets [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getWireType] eq "ROUTED"} {
+        $net setWireType FIXED
+        lappend held_nets $net
+    }
+}
+puts "eco2: [llength $held_nets] other nets held"
 
 # Route the touched nets on the lower layers alone
 set_routing_layers -signal $eco2_signal_layers
@@ -196,6 +212,9 @@ detailed_route \
     -droute_end_iter $route_end_iteration \
     -verbose 1
 puts "eco2: [count_route_markers $eco2_route_dir/8_eco2_drc.rpt] violations left by the router"
+foreach net $held_nets {
+    $net setWireType ROUTED
+}
 set antennas [check_antennas -report_file $eco2_route_dir/8_eco2_antenna.rpt]
 puts "eco2: $antennas antenna violations on the detailed routes"
 
