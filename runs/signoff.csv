@@ -48,3 +48,20 @@ ioc_eco1,setup_slack_ns,0.02454
 ioc_eco1,synth_cells,47695
 ioc_eco1,timed_endpoints,78225
 ioc_eco1,wire_length_um,638726
+ioc_eco2,bench_inbound_lines_per_kcycle,1000
+ioc_eco2,bench_outbound_lines_per_kcycle,1000
+ioc_eco2,bench_unaligned_lines_per_kcycle,929
+ioc_eco2,cell_area_um2,8997.38
+ioc_eco2,core_area_um2,26868
+ioc_eco2,die_area_um2,27947.5
+ioc_eco2,die_aspect,1.2491
+ioc_eco2,excepted_endpoints,1422
+ioc_eco2,exceptions,43
+ioc_eco2,hold_slack_ns,0.011443
+ioc_eco2,max_delays_ns,14.176
+ioc_eco2,period_ns,1.176
+ioc_eco2,power_mw,250.735
+ioc_eco2,setup_slack_ns,0.014011
+ioc_eco2,synth_cells,47866
+ioc_eco2,timed_endpoints,78483
+ioc_eco2,wire_length_um,627769
