@@ -324,17 +324,17 @@ the ECO.
      - A 6 ns pulse on ``rst_reg_n`` between two reg edges, inside an io and mesh overlap, is missed by the register domain but clears the io count, so the counters are neither cleared nor kept.
      - serious
      - None needed in the design. ``reset_sync`` clears its two synchronizer flops asynchronously, so a pulse between two edges reaches the domain at the second edge, as it reaches the io domain. The interface now says so, and the specification's Resets section describes the synchronizer as built.
-     - bench run ``mesh_reg_reset`` (register reset inside the io and mesh overlap)
+     - none by simulation: no run sends a pulse shorter than a reg cycle, and the claim rests on ``reset_sync``'s RTL, which was read for this answer
    * - R2
      - The specification's synchronizer (two synchronizer flops, then two plain flops) enters reset 3 to 4 cycles after the port falls, not 2 as the interface says.
      - serious
      - The specification's text was wrong, not the interface: the first two flops are cleared at once, so the domain enters reset at the second edge after the fall and leaves it at the fourth after the rise. The specification now says so.
-     - bench runs ``io_reset`` and ``mesh_reg_reset`` (no transfer accepted from the second cycle of a reset)
+     - none beyond the existing reset runs; the latency rests on ``reset_sync``'s RTL, which was read for this answer
    * - R3
      - All three resets together, in HALF: the switches go to FULL, and the interface's register reset row says that MODE takes MODE_STATUS and no switch moves.
      - serious
      - MODE is reset only by the power-on synchronizer, so all three resets together give MODE 0 and both switches on FULL. The interface now calls that case a power-on reset with that outcome, and the register reset row says that MODE keeps its value.
-     - four-state check (all three resets at once, MODE and STATUS read 0); bench run ``mesh_reg_reset``
+     - four-state check, which starts with all three resets together and reads MODE and STATUS as 0 afterwards
    * - R4
      - A register reset between a MODE write and the MODE_STATUS match clears CTRL.QUIESCE while the switches move, and the interface gives no outcome.
      - serious
@@ -349,7 +349,7 @@ the ECO.
      - The plan's table gave +18.2 ps as release 2.0's worst setup but +14.0 ps on its worst path, and called the binding paths mesh paths.
      - minor
      - +18.2 ps is the layout flow's extraction and +14.0 ps sign-off's. The table now says which is which, and the ECO's record gives sign-off's slack on both ``io_out_ready`` paths.
-     - ``timing`` of the whole sign-off of ``signoff/ioc_eco2.toml``
+     - ``slack`` of the whole sign-off of ``signoff/ioc_eco2.toml``, and ``scripts/io_out_ready_paths.tcl`` on its database (record "ECO 2, LINES_OUT across io and mesh resets", "Before and after")
    * - R7
      - The plan counted 2 pins moved where the ECO moves 7.
      - minor
@@ -359,7 +359,7 @@ the ECO.
      - An overlap after a few thousand beats gives a jump of 64 or more, which the register domain drops, so release 1.1's RTL passes the overlap test.
      - minor
      - The bench brings the io count to 65,500 beats before the overlap cases, so release 1.1's RTL adds the jump.
-     - bench run on release 1.1's RTL, which fails (runs/eco2.rst)
+     - the patched bench on release 1.1's RTL, which fails (record "ECO 2, LINES_OUT across io and mesh resets", "Checks of the ECO")
    * - R9
      - With io and mesh resets overlapping, neither row says when ``io_in_ready`` and ``io_out_valid`` reopen or what happens to reads accepted before either.
      - minor

@@ -3,8 +3,9 @@ Integration notes
 
 The IOC is handed to the die top as a hard block: GDS, a LEF abstract,
 Liberty timing views at SS, TT and FF, the routed netlist, SPEF and the three
-mode SDCs. For release 2.0, ``make compact-handoff`` (which ``make signoff``
-runs) builds them from the compact layout into ``build/compact/handoff``.
+mode SDCs. For release 2.1, ``make eco2-handoff`` (which ``make signoff``
+runs) builds them from the ECO's layout into ``build/eco2/handoff``, and
+``make compact-handoff`` builds release 2.0's into ``build/compact/handoff``.
 ``make eco1-handoff`` still builds release 1.1's views into
 ``build/eco1/handoff``, and ``make handoff`` release 1.0's into
 ``build/handoff`` (see Hand-off views below). The file names and kinds are
@@ -13,6 +14,20 @@ timing budgets on a smaller outline (Release 2.0 below), so its views replace
 release 1.1's wherever the die top has room for the old outline. Eight copies are placed on the I/O die, one for each x16
 root port, with the mesh pins facing the mesh stop (north) and the controller
 pins facing the PCIe controller (south).
+
+Release 2.1
+-----------
+
+Release 2.1 changes release 2.0 in metal only, on M1 to M5 and V1 to V4.
+Its LEF abstract, pins, outline, clock tree and timing at the ports are
+release 2.0's, so its views replace release 2.0's without a change at the
+die top. LINES_OUT now keeps its count across overlapping io and mesh
+resets (interface, "Changes in release 2.1"), and scan chain 2 holds 382
+flops, since the two synchronizer first stages
+``u_regs.u_sync_mesh_on_b.stage[0]`` and ``u_regs.u_sync_io_on_b.stage[0]``
+left it with their scan enable and scan input tied low. Two spare tie nets
+(``spare_mesh_07_tie_2`` and ``spare_io_03_tie_2``) took those pins. Every
+spare gate and flop is still unused and tied low.
 
 Release 2.0
 -----------

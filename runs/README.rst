@@ -179,12 +179,35 @@ of each.
      - 62,954; 6,582 hold cells, 774 spares
      - 8,997 (sign-off)
 
+   * - ``eco2-trial`` (ECO 2 with the router free on every net)
+     - ECO 2 patch (flow 7ed2784)
+     - metal-only ECO, part of a sign-off: ``frozen`` failed
+     - +18.2 (flow)
+     - 0
+     - +14.0 (flow, FF)
+     - not run
+     - 0
+     - 62,954, unchanged; 13 nets rerouted
+     - 8,997
+
+   * - ``eco2`` (release 2.1: other nets held while routing)
+     - ECO 2 patch (flow 974b38d)
+     - metal-only ECO, GDS, hand-off views, whole sign-off: SIGNOFF PASS
+     - +14.0 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FULL at FF)
+     - not run
+     - 0
+     - 62,954, unchanged; 9 nets rerouted
+     - 8,997 (sign-off)
+
 The routed rows from ``ports`` to the first ``eco`` are recorded in
 ``first-signoff.rst``, and the last in the records "Hold cells by class,
 flow against sign-off, and the thinnest setup path" and "Release 1.0", with
 each sign-off miss, its cause and its fix. The ECO's row is recorded in
 "ECO 1, poisoned completion log" and "Release 1.1". ``signoff.csv`` holds
 the main figures of the last whole run of each configuration (``ioc``,
-``ioc_eco1`` and ``ioc_compact``), written by ``signoff run --record``. The
-compact rows are recorded in "Compact floorplan trials", "Release 2.0
-closure" and "Release 2.0".
+``ioc_eco1``, ``ioc_compact`` and ``ioc_eco2``), written by ``signoff run
+--record``. The compact rows are recorded in "Compact floorplan trials",
+"Release 2.0 closure" and "Release 2.0", and the ECO 2 rows in "ECO 2,
+LINES_OUT across io and mesh resets" and "Release 2.1".

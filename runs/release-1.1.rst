@@ -148,3 +148,175 @@ The ``-fault`` targets of the hand-off checks were not run on the ECO's
 views. The protocol models were run once, for the line store order
 (specification, protocol rules).
 
+Targets of release 1.1
+----------------------
+
+"Release run" is the whole sign-off of release 1.1's release run, and
+"release checks" are the project's own checks that ``make signoff`` ran after
+it, both on the ECO's layout ``8_eco1`` of commit 477e499. Every other
+row names its run and the commit it ran on.
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+     - commit
+   * - POISONED and ERROR.POISON_SENT
+     - as the interface states
+     - every rule checked in the patched bench: exact count at each quiesce in FULL, HALF and on ``tclk``, the six-cycle lag on every read, rw1c, each reset alone in mid-traffic, first reads after each reset; nine planted faults each caught
+     - release run ``bench``; runs of ``make eco1-bench``
+     - 477e499
+   * - inbound throughput, lines per 1000 mesh cycles
+     - 1000 or more
+     - 1000
+     - release run ``bench``, ``goals``
+     - 477e499
+   * - outbound throughput, lines per 1000 mesh cycles
+     - 1000 or more
+     - 1000
+     - release run ``bench``, ``goals``
+     - 477e499
+   * - unaligned writes, lines per 1000 mesh cycles
+     - 900 or more (testbench bound)
+     - 929
+     - release run ``bench``
+     - 477e499
+   * - both directions at once
+     - 900 in total, 400 each
+     - 923 (434 in, 489 out)
+     - release 1.0's run ``workload``; the ECO changes no path of the data
+     - 7ecefa0
+   * - cells (ceiling 100,000)
+     - about 50,000
+     - 47,695 synthesized (release 1.0: 47,229); 62,742 placed on the routed layout, 656 of them added by the ECO (8,927.9 um2, 60.7% of the core with the macros)
+     - release run ``size``, ``placement``, ``frozen``
+     - 477e499
+   * - ECO goals
+     - cells added 800 or fewer, none moved or removed, nets rerouted 1,200 or fewer
+     - 656 added, 0 moved, 0 removed, 0 resized, 934 nets rerouted
+     - release run ``frozen``, ``goals``
+     - 477e499
+   * - pins, pin order, outline, placement of release 1.0
+     - unchanged
+     - 0 changes in each
+     - release run ``frozen``
+     - 477e499
+   * - starting utilization
+     - 56%
+     - 56.06% (56.52% with taps), release 1.0's floorplan
+     - release checks ``check-floorplan``
+     - 477e499
+   * - outline
+     - 1.25:1
+     - core 193.536 x 154.710 um (1.251:1), die 196.776 x 157.950 um, 31,081 um2
+     - release run ``placement``, ``goals``
+     - 477e499
+   * - SLVT share
+     - 35% or less
+     - 2.6% (1,654 of 62,742 cells of the ECO's routed netlist); the ECO added no SLVT cell
+     - count of the ``_SL`` cells in ``8_eco1.v`` of the release run
+     - 477e499
+   * - setup and hold after routing, every mode, SS, TT and FF
+     - 0 ps or better
+     - 63 of 63 items passed: setup +24.5 ps in FULL at SS (``io_out_ready`` to ``u_ob_xbuf.read_drop``, release 1.0 +26.7 ps), +365.5 ps in HALF and SHIFT; hold +6.7 ps in FULL at FF (a new scan hop into a synchronizer of the poisoned count, release 1.0 +11.0 ps), +6.7 ps in HALF and +6.7 ps in SHIFT at FF
+     - release run ``slack``
+     - 477e499
+   * - insertion delay, every domain and mode
+     - 350 ps or less
+     - at most 320.4 ps (mesh, SHIFT at SS)
+     - release checks ``clock-report``
+     - 477e499
+   * - clock skew, macro pins counted
+     - 80 ps or less
+     - at most 57.4 ps (io at SS); 48.5 ps mesh, 20.0 ps reg
+     - release checks ``clock-report``
+     - 477e499
+   * - hold cells (design review R15)
+     - 9,000 or fewer
+     - 6,987 (468.4 um2): macro 2,800, scan 550, port 2,504, register 291, other 842; 2,795 ahead of macro inputs (release 1.0: 6,880)
+     - release checks ``hold-cells``, ``macro-hold-cells``
+     - 477e499
+   * - slew, capacitance, fanout, port buffers
+     - no miss
+     - 19 of 19 items passed; every data port buffered, ``reg_wdata[5]`` by the ECO
+     - release run ``electrical``
+     - 477e499
+   * - router markers, antennas
+     - none
+     - 0 and 0 in the ECO; 0 router violations, opens and shorts at sign-off
+     - release run ``routing``; ECO stage
+     - 477e499
+   * - DRC (kit deck) and LVS
+     - no class beyond a stock block's
+     - DRC: no marker in a rule that stock blocks keep (on 64 of the die's 320 windows, as the check draws them); LVS: 7 of 7 items (no device extraction: the kit has no LVS deck)
+     - release run ``drc``, ``lvs``
+     - 477e499
+   * - static IR drop, per rail
+     - 3% (21 mV) or less
+     - 2.17% (15.2 mV) worst rail, at the tag macro, as in release 1.0
+     - release run ``ir``
+     - 477e499
+   * - power on the workload, FULL at TT
+     - reported
+     - 250.5 mW, of which 235.7 mW in the macros and 3.1 mW leakage (release 1.0: 250.4 mW)
+     - release run ``power``
+     - 477e499
+   * - switching simulation, 100 round trips
+     - passes, with snoop hits
+     - passes on the ECO's routed netlist: 2,593 snoops, 791 RspFwd
+     - release checks ``switch-sim``
+     - 477e499
+   * - scan shift through all 16 chains
+     - passes
+     - passes on the ECO's routed netlist, io chain 1 at 760 flops and reg chain 2 at 380
+     - release checks ``scan-shift``
+     - 477e499
+   * - no unknown control output after reset, four states
+     - passes
+     - passes on the patched RTL and on the ECO's routed netlist, with POISONED read
+     - release checks ``eco1-xcheck``, ``eco1-xcheck-netlist``
+     - 477e499
+   * - line and branch coverage
+     - 90%
+     - 99.7% of lines, 98.0% of branches, of the patched RTL
+     - release run ``coverage``
+     - 477e499
+   * - mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 29 of 30, 18 of 20 in control, on the patched RTL; survivors 8, 99 and 102. With the flood run of commit 92efdbf, every mutant of the draw over all modules is caught (``--only bench,mutants``)
+     - release run ``mutants``
+     - 477e499
+   * - gate-level runs, synthesized and final netlists
+     - every run passes
+     - 24 of 24: twelve runs of the patched bench on each netlist
+     - release run ``gatesim``
+     - 477e499
+   * - equivalence
+     - proved
+     - the ECO's netlist equal to the resynthesized patched RTL, and to the patched RTL (with ``scan_en`` at 0)
+     - release run ``equiv``, ``rtl``
+     - 477e499
+   * - crossings, constraints, exceptions, clocks
+     - no miss
+     - crossings 13 of 13 (489 crossings, 467 in release 1.0), sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3, clocks 27 of 27
+     - release run
+     - 477e499
+   * - stand-alone SDCs and Liberty views
+     - same slack as the project's SDCs; every pin, clock and arc
+     - 0 differences in 42 rows; nine views, 0 failures
+     - release checks ``handoff-sdc-compare``, ``handoff-arcs``
+     - 477e499
+   * - CI on a clean clone
+     - about 20 minutes
+     - 16 of 17 steps passed; the two function checks ran one after the other in 508 s and 693 s (ECO 1), so CI takes about 1,200 s. The seventeenth step, a second build of the ECO's bench on two cores, was still compiling after 22 minutes and was then taken out of CI, because the ECO's sign-off bench check runs the same twelve runs
+     - ``HOME=$(mktemp -d) bash .ci/run`` in a clean clone
+     - 92efdbf
+
+
+Figures that rest on the SRAM macros use their typical-only Liberty views
+with a 10% derate, so they are estimates; the macros' power is the figure
+that the specification gives for each.

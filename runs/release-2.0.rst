@@ -220,3 +220,166 @@ The ``-fault`` targets of the hand-off checks and of the clock report were
 not run on release 2.0's views. The protocol models were not run, since the
 function is release 1.1's. No useful skew or other change for the port hold
 class was tried.
+
+Targets of release 2.0
+----------------------
+
+"Record run" is the whole sign-off of ``signoff/ioc_compact.toml`` with
+``--record`` on the closing layout of commit 8dce5c3, and "checks" the
+project's own checks that ``make compact-checks`` ran on it (record
+release 2.0). The release run of commit d51f90c repeated every sign-off figure exactly and passed every check again.
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+     - commit
+   * - die area
+     - at most 27,972 um2 (10% under release 1.0's 31,081)
+     - 27,947.5 um2, 186.840 x 149.580 um
+     - record run ``goals``
+     - 8dce5c3
+   * - die shape
+     - width over height 1.225 to 1.275
+     - 1.249
+     - record run ``goals``
+     - 8dce5c3
+   * - starting utilization
+     - from the measured areas (plan: 62.75% of the core for cells and macros)
+     - 63.18% with taps and macros
+     - checks ``check-floorplan``
+     - 8dce5c3
+   * - final utilization, cell area
+     - reported
+     - 67.78% of the core with the macros; cells 8,997.4 um2, macros 9,098.8 um2
+     - record run ``placement``
+     - 8dce5c3
+   * - cells (ceiling 100,000)
+     - about 50,000
+     - 47,695 synthesized; 62,954 placed on the routed layout, 774 of them spares
+     - record run ``size``, ``placement``
+     - 8dce5c3
+   * - spare cells
+     - about 1% of the cell area, clustered by domain, inputs tied, named apart
+     - 774 cells in 43 clusters (mesh 34, io 7, reg 2), 90.9 um2; 86 scan flops on the chains; every input tied low
+     - checks ``check-floorplan``; placement log
+     - 8dce5c3
+   * - inbound and outbound throughput, lines per 1000 mesh cycles
+     - 1000 or more
+     - 1000 and 1000 (unaligned writes 929)
+     - record run ``bench``, ``goals``
+     - 8dce5c3
+   * - SLVT share
+     - 35% or less
+     - 1.13% (711 of 62,954 cells of the routed netlist)
+     - count of the ``_SL`` cells in ``7_eco.v``
+     - 8dce5c3
+   * - setup and hold after routing, every mode, SS, TT and FF
+     - 0 ps or better
+     - 63 of 63 items passed: setup +14.0 ps in FULL at SS (``io_out_ready`` to ``u_ob_xbuf.read_poisoned``), +358.7 ps in HALF and SHIFT; hold +11.4 ps in FULL and HALF and +12.6 ps in SHIFT at FF, +27.1 ps at SS
+     - record run ``slack``
+     - 8dce5c3
+   * - insertion delay, every domain and mode
+     - 350 ps or less
+     - at most 307.0 ps (mesh, SHIFT at SS)
+     - checks ``clock-report``
+     - 8dce5c3
+   * - clock skew, macro pins counted
+     - 80 ps or less
+     - at most 61.5 ps (mesh at SS); io 33.3 ps, reg 7.4 ps
+     - checks ``clock-report``
+     - 8dce5c3
+   * - hold cells by class
+     - plan: about 6,600 (macro 2,300, port 2,600, scan 580, register 300, other 850)
+     - 6,582 (441.0 um2): macro 2,407, port 2,731, scan 571, register 432, other 441; 2,395 ahead of macro inputs
+     - checks ``hold-cells``, ``macro-hold-cells``
+     - 8dce5c3
+   * - slew, capacitance, fanout, port buffers
+     - no miss
+     - 19 of 19 items passed
+     - record run ``electrical``
+     - 8dce5c3
+   * - signal and supply layers
+     - signal on M1 to M7, M8 and M9 supply only
+     - signal pins and wires on M1 to M7
+     - checks ``check-floorplan``
+     - 8dce5c3
+   * - router markers, DRC (kit deck) and LVS
+     - none; no class beyond a stock block's
+     - 0 markers after the ECO; DRC: no marker in a rule that stock blocks keep (258 rules, on 57 of the die's 285 windows as the check draws them); LVS 7 of 7 items
+     - record run ``routing``, ``drc``, ``lvs``
+     - 8dce5c3
+   * - static IR drop, per rail
+     - 3% (21 mV) or less
+     - 1.91% (13.3 mV) on VSS, 1.30% on VDD, at the tag macro
+     - record run ``ir``
+     - 8dce5c3
+   * - power on the workload, FULL at TT
+     - reported
+     - 250.7 mW, of which 235.7 mW in the macros and 3.1 mW leakage
+     - record run ``power``
+     - 8dce5c3
+   * - switching simulation, 100 round trips
+     - passes, with snoop hits
+     - passes on the routed netlist: 2,593 snoops, 791 RspFwd
+     - checks ``switch-sim``
+     - 8dce5c3
+   * - scan shift through all 16 chains
+     - passes
+     - passes on the routed netlist, the longest chain 752 flops
+     - checks ``scan-shift``
+     - 8dce5c3
+   * - no unknown control output after reset, four states
+     - passes
+     - passes on release 1.1's RTL and on the routed netlist
+     - checks ``eco1-xcheck``, ``eco1-xcheck-netlist``
+     - 8dce5c3
+   * - line and branch coverage
+     - 90%
+     - 99.7% of lines, 98.0% of branches
+     - record run ``coverage``
+     - 8dce5c3
+   * - mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 18 of 20 in control; survivors 99 and 102
+     - record run ``mutants``
+     - 8dce5c3
+   * - gate-level runs, synthesized and final netlists
+     - every run passes
+     - 24 of 24
+     - record run ``gatesim``
+     - 8dce5c3
+   * - equivalence
+     - proved
+     - the routed netlist equal to release 1.1's synthesized netlist and RTL; the placed netlist equal to the RTL by the equivalence checker
+     - record run ``equiv``, ``rtl``; ``make compact-equiv``
+     - 8dce5c3
+   * - crossings, constraints, exceptions, clocks
+     - no miss
+     - crossings 13 of 13 (489 crossings), sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (43 exceptions, each with its reason), clocks 27 of 27
+     - record run
+     - 8dce5c3
+   * - stand-alone SDCs and Liberty views
+     - same slack as the project's SDCs; every pin, clock and arc
+     - 0 differences in 42 rows; nine views agree on 2,659 pins, 0 failures
+     - checks ``handoff-sdc-compare``, ``handoff-arcs``
+     - 8dce5c3
+   * - releases 1.0 and 1.1
+     - still build, routed DEFs unchanged
+     - both DEFs byte for byte the recorded ones, rebuilt from a clone
+     - ``make eco1-layout build/route/7_eco.gds`` in a clone
+     - 8dce5c3
+   * - CI on a clean clone
+     - about 20 minutes
+     - 19 of 19 steps passed in 1,120 s with an empty ``HOME``: the function checks of releases 1.0 and 1.1 in 482 s and 618 s one after the other, release 2.0's synthesis, placement (143 s), placed-netlist equivalence, early sign-off (492 s), floorplan, spare and scan checks with their faults
+     - ``HOME=$(mktemp -d) bash .ci/run`` in a clean clone
+     - 1cb55f6
+
+
+Figures that rest on the SRAM macros use their typical-only Liberty views
+with a 10% derate, so they are estimates; the macros' power is the figure
+that the specification gives for each.
