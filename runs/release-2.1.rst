@@ -90,4 +90,6 @@ and chain 2 lost its two first stages.
 Release run
 -----------
 
-RELEASE_RUN
+A fresh clone of commit 7dbc8d7, with ``build/`` a link to an empty folder,
+started ``make -j 4 signoff THREADS=13 SIGNOFF_FLAGS=--release`` at
+07:27:43. Its result is not yet recorded here.
