@@ -210,4 +210,4 @@ the main figures of the last whole run of each configuration (``ioc``,
 ``ioc_eco1``, ``ioc_compact`` and ``ioc_eco2``), written by ``signoff run
 --record``. The compact rows are recorded in "Compact floorplan trials",
 "Release 2.0 closure" and "Release 2.0", and the ECO 2 rows in "ECO 2,
-LINES_OUT across io and mesh resets" and "Release 2.1".
+LINES_OUT across io and mesh resets" and "Release 2.1", whose release run rebuilt both layouts byte for byte.

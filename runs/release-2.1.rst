@@ -90,6 +90,69 @@ and chain 2 lost its two first stages.
 Release run
 -----------
 
-A fresh clone of commit 7dbc8d7, with ``build/`` a link to an empty folder,
-started ``make -j 4 signoff THREADS=13 SIGNOFF_FLAGS=--release`` at
-07:27:43. Its result is not yet recorded here.
+The repository was cloned at commit acc623b, which adds this record's
+first parts and the README to commit 7dbc8d7's design and rows, into a new
+folder beside the project's lock folder, with ``build/`` a link to an empty
+folder. One invocation, ``make -j 4 signoff THREADS=13
+SIGNOFF_FLAGS=--release``, started at 11:35:43 and ended at 12:26:25
+(3,042 s) with status 0. It applied the patches of ECO 1 and ECO 2,
+synthesized release 1.1's RTL, built release 2.0's compact layout from
+floorplan to its ECO, found ECO 2's rewiring against it, ran ECO 2 on its
+routed database, wrote the hand-off views, ran the whole sign-off with
+``--release`` (its last check, ``sdc``, ended 2,213 s after the start) and
+then ``make eco2-checks``. This machine had been replaced since the record
+run, and it is faster: the record run took 7,971 s beside other runs.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       15 of 15 items passed, 124 s
+   PASS  slack        63 of 63 items passed, 169 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ioc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` compared the 17 figures with the rows of ``ioc_eco2`` and found
+each equal to its recorded value (19 of 19 items with the two list
+items): the bench figures (1000, 1000, 929), synthesized cells (47,866),
+die, core and cell area (27,948, 26,868 and 8,997.4 um2), the die shape
+(1.2491), wire length (627,769 um), power (250.74 mW), setup and hold slack
+(+14.011 and +11.443 ps), timed endpoints (78,483), exceptions (43),
+excepted endpoints (1,422), the longest bound (14.176 ns) and the period.
+Both routed DEFs equal the recorded ones byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - DEF
+     - SHA-256
+   * - 2.0
+     - ``build/compact/route/7_eco.def``
+     - ``edecd22ccf6961ff56b5103d4f87ae573967bdab9527f4e2c745c6611f49a854``
+   * - 2.1
+     - ``build/eco2/route/8_eco2.def``
+     - ``e456f082a94ce41d433e3ebd73b1bb6a9b4b82f742940507156d5a93ba141531``
+
+Every project check after it passed with the figures of the ECO's record:
+scan shift through the 16 chains (chain 2 at 382 flops), the switching
+simulation (2,593 snoops, 791 RspFwd), the floorplan and scan check (774
+spares with every input tied low, none of 109 synchronizer first stages on
+a chain), the clock report, macro hold cells (2,395), hold cells by class
+(6,582), the stand-alone SDC comparison (0 differences in 42 rows), the
+Liberty arcs (0 failures), the four-state check on the patched RTL and on
+the routed netlist, and the scan rule's fault, which failed on release
+2.0's layout as it must.
+
+An earlier release run of the same commit, from a clone with no lock folder
+beside it, also passed (status 0, 09:27:20), with ``lock`` not applicable
+and the same DEFs; it is not counted as the release run, because it could
+not compare the lock. The release run that the previous machine started
+from commit 7dbc8d7 was lost with that machine and has no result.
+
+CI rehearsal on this machine
+----------------------------
+
+A clean clone of commit acc623b ran ``bash .ci/run`` with an empty ``HOME``
+and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` set, beside the earlier
+release run: 18 of 18 steps passed in 294 s. The longest step was release
+2.1's sign-off lock, design, bench, coverage and mutant checks (282 s).

@@ -75,8 +75,12 @@ release 2.0 keeps its master and place, and V5, M6 to M9 and their vias keep
 their masks. The plan was reviewed before the patches
 ([design review](doc/design_review.rst), "Review of ECO 2").
 
-The release run of commit 7dbc8d7 from a fresh clone is not yet recorded
-([release 2.1](runs/release-2.1.rst)).
+The release run, one `make signoff` with `--release` from a fresh clone of
+commit acc623b with `build/` a link to an empty folder, ended with
+`SIGNOFF PASS ioc_eco2: 30 passed` in 3,042 s: the lock compared, `record`
+found all 17 figures equal to the recorded ones, release 2.0's and 2.1's
+routed DEFs were rebuilt byte for byte, and every project check passed
+([release 2.1](runs/release-2.1.rst), "Release run").
 
 ## Targets of release 2.1
 
@@ -111,8 +115,8 @@ of earlier releases are in their release records.
 | equivalence | proved | the ECO's netlist equal to the resynthesized patched RTL and to the patched RTL, 11,402 of 11,402 registers | record run `equiv`, `rtl` | 974b38d |
 | crossings, constraints, exceptions, clocks | no miss | crossings 13 of 13, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (43, each with its reason), clocks 27 of 27 | record run | 974b38d |
 | stand-alone SDCs and Liberty views | same slack as the project's SDCs; every pin, clock and arc | 0 differences in 42 rows; nine views agree on 2,659 pins | checks `handoff-sdc-compare`, `handoff-arcs` | 974b38d |
-| releases 1.0, 1.1 and 2.0 | still build, routed DEFs unchanged | 1.0 and 1.1 byte for byte from a clone; 2.0 in the release run | `make eco1-layout build/route/7_eco.gds` in a clone; release run | 389ebb0 |
-| CI on a clean clone | about 20 minutes | 18 of 18 steps passed in 1,033 s with an empty `HOME`, beside the record run | `bash .ci/run` in a clean clone | 4c427ce |
+| releases 1.0, 1.1 and 2.0 | still build, routed DEFs unchanged | 1.0 and 1.1 byte for byte from a clone; 2.0 byte for byte in the release run | `make eco1-layout build/route/7_eco.gds` in a clone (389ebb0); release run (acc623b) | 389ebb0, acc623b |
+| CI on a clean clone | about 20 minutes | 18 of 18 steps passed in 294 s with an empty `HOME` on this machine (1,033 s for commit 4c427ce on the previous one, beside the record run) | `bash .ci/run` in a clean clone | acc623b |
 
 Figures that rest on the SRAM macros use their typical-only Liberty views
 with a 10% derate, so they are estimates; the macros' power is the figure
