@@ -49,8 +49,10 @@ link_design ioc
 set_dont_touch [get_cells {u_*_ckmux.u_gate_*}]
 set_dont_touch [get_cells {*.u_icg}]
 
-# Time against the mode's constraints, which source the sign-off helper for port budgets
-read_sdc -read_dir /opt/signoff $sdc_file
+# Time against the mode's constraints, which source the sign-off helper for port budgets.
+# The speed grade's constraints in constraints/fast/ source the shared parts in constraints/,
+# so that folder may be read too; for the constraints in constraints/ it adds nothing.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc_file
 
 # Map, keeping the inner stages as hints for the equivalence check
 synthesize -stages $out_dir/stages

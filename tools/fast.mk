@@ -1,0 +1,32 @@
+# Release 3.0 tool steps: synthesis of release 2.1's patched RTL (with the
+# speed grade's own changes) against the 1.0 ns constraints
+
+.PHONY: fast-synth fast-survey
+
+$(FAST_SYN_DIR)/synth.sha256: tools-inputs $(FAST_DESIGN)
+	@mkdir -p $(@D)
+	@next=$@.$$$$; \
+	{ $(GATESYN) --version; echo $(FAST_RTL) $(FAST_SYNTH_SDC); sha256sum tools/synth.tcl $(FAST_SDC_ALL) $(FAST_RTL); } > $$next \
+	    || { rm -f $$next; exit 1; }; \
+	if cmp -s $$next $@; then rm $$next; else mv $$next $@; echo "fast: synthesis inputs changed"; fi
+
+$(FAST_SYNTH): $(FAST_SYN_DIR)/synth.sha256
+	@echo "fast: synthesis of $(words $(FAST_RTL)) RTL files against $(FAST_SYNTH_SDC)"
+	@rm -rf $(FAST_SYN_DIR)/stages
+	@$(GATESYN) tools/synth.tcl $(FAST_SYN_DIR) $(FAST_SYNTH_SDC) $(FAST_RTL) > $(FAST_SYN_DIR)/synth.log 2>&1 \
+	    || { rm -f $@; tail -20 $(FAST_SYN_DIR)/synth.log; echo "fast: synthesis failed, see $(FAST_SYN_DIR)/synth.log"; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(FAST_SYN_DIR)/synth.log
+	@cat $(FAST_SYN_DIR)/ioc.synth.summary.txt
+
+fast-synth: $(FAST_SYNTH)
+
+# Setup survey of a layout against the speed grade's constraints (the plan's
+# numbers): SURVEY_DB, SURVEY_SPEF, SURVEY_CLOCKS and SURVEY_OUT as in the script
+SURVEY_VARIANT ?= fast
+fast-survey:
+	@mkdir -p $(dir $(SURVEY_OUT))
+	@LAYOUT_VARIANT=$(SURVEY_VARIANT) SURVEY_DB=$(SURVEY_DB) SURVEY_SPEF=$(SURVEY_SPEF) SURVEY_CLOCKS=$(SURVEY_CLOCKS) \
+	    SURVEY_OUT=$(SURVEY_OUT) SDC_FULL=constraints/fast/ioc_full.sdc SDC_HALF=constraints/fast/ioc_half.sdc \
+	    SDC_SHIFT=constraints/fast/ioc_shift.sdc $(LAYPNR) -threads 4 -no_splash -exit scripts/speed_survey.tcl \
+	    > $(SURVEY_OUT).log 2>&1 || { tail -20 $(SURVEY_OUT).log; exit 1; }
+	@grep -E "^survey: " $(SURVEY_OUT).log
