@@ -27,6 +27,8 @@ include eco/eco2.mk
 include tools/eco.mk
 include tools/eco2.mk
 include flow/compact.mk
+include flow/fast.mk
+include tools/fast.mk
 
 # Lint the RTL with an open simulator
 lint:

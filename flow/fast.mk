@@ -1,0 +1,79 @@
+# Release 3.0: the 1 GHz speed grade of release 2.1's function on the compact
+# outline, a new implementation from synthesis to GDS
+
+FAST_DIR := build/fast
+FAST_SRC := $(FAST_DIR)/src
+# Release 2.1's patched sources, with the speed grade's own RTL changes, if
+# any, in speed/ on top; releases 1.0 to 2.1 never read speed/
+FAST_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard speed/*.patch))
+FAST_RTL = $(addprefix $(FAST_SRC)/,$(RTL))
+FAST_DESIGN := $(FAST_DIR)/design.json
+FAST_SYN_DIR := $(FAST_DIR)/syn
+FAST_SYNTH := $(FAST_SYN_DIR)/ioc.synth.v
+FAST_SYNTH_SDC := constraints/fast/ioc_full.sdc
+FAST_SDC := constraints/fast/ioc_full.sdc constraints/fast/ioc_half.sdc constraints/fast/ioc_shift.sdc
+FAST_SDC_ALL := $(sort $(wildcard constraints/fast/*.sdc)) constraints/ports.sdc constraints/crossings.sdc
+FAST_SETTINGS := flow/settings_compact.tcl flow/settings_compact_route.tcl flow/settings_fast.tcl \
+    flow/settings_fast_route.tcl flow/spares.tcl $(FAST_SDC_ALL)
+
+.PHONY: fast-src fast-bench fast-place fast-cts fast-layout fast-handoff fast-pictures
+
+$(FAST_DIR)/src.sha256: eco-inputs
+	@mkdir -p $(@D)
+	@next=$@.$$$$; sha256sum $(FAST_PATCHES) $(ECO_BASE) eco/eco.mk eco/eco2.mk flow/fast.mk scripts/fast_design.py > $$next; \
+	if cmp -s $$next $@ && [ -e $(FAST_DESIGN) ]; then rm $$next; else mv $$next $@; echo "fast: inputs of the patched copy changed"; fi
+
+# The copy is made as release 2.1's, and a file of it is replaced only when its content changes
+$(FAST_DESIGN): $(FAST_DIR)/src.sha256
+	@rm -rf $(FAST_SRC).next && mkdir -p $(FAST_SRC).next
+	@tar cf - $(ECO_BASE) | tar xf - -C $(FAST_SRC).next
+	@for patch in $(FAST_PATCHES); do \
+	    patch -p1 -s -d $(FAST_SRC).next < $$patch || { echo "fast: $$patch does not apply"; exit 1; }; \
+	    echo "fast: applied $$patch"; \
+	done
+	@find $(FAST_SRC).next -name '*.orig' -delete
+	@cd $(FAST_SRC).next && find . -type f | while read -r file; do \
+	    mkdir -p $(abspath $(FAST_SRC))/$$(dirname $$file); \
+	    cmp -s $$file $(abspath $(FAST_SRC))/$$file || cp $$file $(abspath $(FAST_SRC))/$$file; \
+	done
+	@rm -rf $(FAST_SRC).next
+	@python3 scripts/eco_design.py $(FAST_SRC)/design.json $(FAST_SRC) $@.copy
+	@python3 scripts/fast_design.py $@.copy $@.next && rm $@.copy
+	@if cmp -s $@.next $@; then rm $@.next; touch $@; else mv $@.next $@; fi
+	@echo "fast: patched copy in $(FAST_SRC), design at the 1.0 ns period in $@"
+
+fast-src: $(FAST_DESIGN)
+
+# Testbench runs of release 3.0's design at the 1.0 ns fabric period
+FAST_BENCH_DIR := $(FAST_DIR)/tb/bench
+
+fast-bench: $(FAST_DESIGN)
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(FAST_BENCH_DIR) BENCH_PERIOD=1.0 \
+	    BENCH_FILES="$$(python3 scripts/eco_design.py --bench $(FAST_DESIGN))" \
+	    BENCH_DUT="$$(python3 scripts/eco_design.py --dut $(FAST_DESIGN)) $(MACRO_MODELS) tb/kit_cells.v" \
+	    BENCH_RUNS="$$(python3 scripts/eco_design.py --runs $(FAST_DESIGN))"
+
+# Every layout target of release 1.0, run in a make that points the layout at
+# the speed grade's folders, settings, constraints and netlist
+FAST_VARS = LAYOUT_VARIANT=fast PNR_NETLIST=$(FAST_SYNTH) VARIANT_INPUTS="$(FAST_SETTINGS)" \
+    PNR_DIR=$(FAST_DIR)/pnr ROUTE_DIR=$(FAST_DIR)/route HANDOFF_DIR=$(FAST_DIR)/handoff \
+    ROUTE_SDC="$(FAST_SDC_ALL)" SDC_FULL=constraints/fast/ioc_full.sdc SDC_HALF=constraints/fast/ioc_half.sdc \
+    SDC_SHIFT=constraints/fast/ioc_shift.sdc
+FAST_FINAL := $(FAST_DIR)/route/7_eco
+
+fast-place: $(FAST_SYNTH)
+	@$(MAKE) --no-print-directory place $(FAST_VARS)
+
+fast-cts: $(FAST_SYNTH)
+	@$(MAKE) --no-print-directory cts $(FAST_VARS)
+
+fast-layout: $(FAST_SYNTH)
+	@$(MAKE) --no-print-directory eco $(FAST_VARS)
+
+fast-handoff: fast-layout
+	@$(MAKE) --no-print-directory handoff $(FAST_VARS)
+
+fast-pictures: fast-layout
+	@$(MAKE) --no-print-directory picture routed-picture $(FAST_VARS)
+	convert $(FAST_DIR)/pnr/layout.png -resize 640x -colors 64 PNG8:runs/fast-placed.png
+	convert $(FAST_DIR)/route/routed.png -resize 640x -colors 64 PNG8:runs/fast-routed.png
