@@ -30,3 +30,16 @@ fast-survey:
 	    SDC_SHIFT=constraints/fast/ioc_shift.sdc $(LAYPNR) -threads 4 -no_splash -exit scripts/speed_survey.tcl \
 	    > $(SURVEY_OUT).log 2>&1 || { tail -20 $(SURVEY_OUT).log; exit 1; }
 	@grep -E "^survey: " $(SURVEY_OUT).log
+
+# No control output unknown after reset, in four states, with release 2.1's
+# reset bench: on release 3.0's RTL and on its routed netlist
+FAST_XCHECK_TB := $(FAST_SRC)/tb/xcheck_tb.sv
+.PHONY: fast-xcheck fast-xcheck-netlist
+
+fast-xcheck: $(FAST_DESIGN)
+	$(call poppy_check,xcheck,$(SIM_DIR)/xcheck_fast,xcheck_tb,\
+	    $(FAST_RTL) $(MACRO_MODELS) tb/kit_cells.v tb/tb_clocks.sv $(FAST_XCHECK_TB),,XCHECK)
+
+fast-xcheck-netlist: $(FAST_FINAL).v $(CELL_MODELS) $(FAST_DESIGN)
+	$(call poppy_check,xcheck,$(SIM_DIR)/xcheck_fast_netlist,xcheck_tb,\
+	    $(CELL_MODELS) $(MACRO_MODELS) $(FAST_FINAL).v tb/tb_clocks.sv $(FAST_XCHECK_TB),,XCHECK)

@@ -37,6 +37,8 @@ POPPY_SIM := $(POPPY) sim --threads 2 --build-threads 2 --timescale 1ns/1ps --se
 SCAN_NETLIST ?= $(PNR_DIR)/3_place.v
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 SWITCH_NETLIST ?= $(SYNTH_NETLIST)
+SWITCH_TB ?= tb/tb_clocks.sv tb/switch_tb.sv
+SWITCH_OPTIONS ?=
 
 .PHONY: xcheck xcheck-fault scan-shift scan-shift-fault switch-sim switch-sim-fault
 
@@ -97,7 +99,7 @@ scan-shift-fault: $(PNR_DIR)/3_place.v
 # Switch FULL to HALF and back 100 times under quiesce, on the synthesized netlist
 switch-sim: $(SWITCH_NETLIST) $(CELL_MODELS)
 	$(call poppy_check,switch-sim,$(SIM_DIR)/switch$(SWITCH_CASE),switch_tb,\
-	    $(CELL_MODELS) $(MACRO_MODELS) $(SWITCH_NETLIST) tb/tb_clocks.sv tb/switch_tb.sv,-D NETLIST,SWITCH)
+	    $(CELL_MODELS) $(MACRO_MODELS) $(SWITCH_NETLIST) $(SWITCH_TB),-D NETLIST $(SWITCH_OPTIONS),SWITCH)
 
 switch-sim-fault: $(SYNTH_NETLIST)
 	@mkdir -p $(SIM_DIR)/switch_case
