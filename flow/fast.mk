@@ -77,3 +77,34 @@ fast-pictures: fast-layout
 	@$(MAKE) --no-print-directory picture routed-picture $(FAST_VARS)
 	convert $(FAST_DIR)/pnr/layout.png -resize 640x -colors 64 PNG8:runs/fast-placed.png
 	convert $(FAST_DIR)/route/routed.png -resize 640x -colors 64 PNG8:runs/fast-routed.png
+
+# The constraints and taps of the placed layout, against the speed grade's limits
+.PHONY: fast-early fast-equiv fast-place-checks fast-checks
+fast-early: fast-place
+	signoff run signoff/ioc_fast.toml -j $(THREADS) --early $(FAST_DIR)/pnr/3_place.def
+
+# The placed netlist, scan stitched, against release 3.0's RTL
+fast-equiv: $(FAST_DESIGN)
+	@$(MAKE) --no-print-directory equiv $(FAST_VARS) EQ_NETLIST=$(FAST_DIR)/pnr/3_place.v EQ_SCAN=1 \
+	    EQ_SYN_DIR=$(FAST_SYN_DIR) SYNTH_RTL="$(FAST_RTL)"
+
+# Floorplan, spare, scan and their faults on the placed layout
+fast-place-checks: fast-place
+	@status=0; for check in check-floorplan check-floorplan-fault check-floorplan-spare-fault scan-shift scan-shift-fault; do \
+	    SCAN_FIRST_STAGES_OFF=1 $(MAKE) --no-print-directory $$check $(FAST_VARS) SCAN_CASE=_fast_placed || status=1; \
+	done; \
+	exit $$status
+
+# The project's own checks on the routed netlist and layout; every one runs.
+# The switching simulation runs at the speed grade's periods, with the mesh
+# switch's pulse limit taken from the run's period (speed/switch_tb.patch).
+FAST_CHECK_VARS = $(FAST_VARS) SCAN_NETLIST=$(FAST_FINAL).v SCAN_CHAINS=$(FAST_DIR)/route/scan_chains.txt \
+    SWITCH_NETLIST=$(FAST_FINAL).v SCAN_CASE=_fast SWITCH_CASE=_fast \
+    SWITCH_TB="tb/tb_clocks.sv $(FAST_SRC)/tb/switch_tb.sv" SWITCH_OPTIONS=+period_ns=1.0
+FAST_CHECK_ENV = PLACED_DEF=$(FAST_FINAL).def CHAIN_FILE=$(FAST_DIR)/route/scan_chains.txt SCAN_FIRST_STAGES_OFF=1
+
+fast-checks: fast-handoff
+	@status=0; for check in $(filter-out xcheck,$(SIGNOFF_SCRIPTS)) fast-xcheck fast-xcheck-netlist; do \
+	    $(FAST_CHECK_ENV) $(MAKE) --no-print-directory $$check $(FAST_CHECK_VARS) || status=1; \
+	done; \
+	exit $$status

@@ -7,6 +7,10 @@ source flow/settings_compact_route.tcl
 
 # Timing repair after the tree
 set cts_setup_margin 20
+# Hold repair may take a path down to 5 ps of setup, under the 10 ps that
+# repair after global routing aims for, so that endpoints left between 5 and
+# 20 ps of setup still get their hold cells
+set hold_setup_margin 5
 
 # Global route
 set route_setup_margin 10

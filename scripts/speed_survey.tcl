@@ -1,12 +1,8 @@
-# Setup survey of a layout against a set of mode constraints
+# Setup survey at the speed grade's constraints
 #
-# Reads SURVEY_DB (a database of the layout tool), with SURVEY_SPEF if given
-# (else wires estimated from placement), times FULL and HALF at SS against
-# the constraints in SDC_FULL and SDC_HALF, and prints for each mode the worst
-# and total negative slack, the failing endpoints by unit and by path class,
-# and the worst paths with their gate levels, the box their cells span and
-# their wire length between cells. Clocks are propagated when SURVEY_CLOCKS is
-# "propagated" (a database with clock trees), else ideal.
+# SURVEY_DB names the database, SURVEY_SPEF its parasitics (else wires are
+# estimated from placement) and SURVEY_CLOCKS "propagated" for a database
+# with clock trees.
 
 source flow/settings.tcl
 source flow/settings_route.tcl
@@ -16,7 +12,7 @@ foreach lib $slow_libs {
 read_db $::env(SURVEY_DB)
 set out [expr {[info exists ::env(SURVEY_OUT)] ? $::env(SURVEY_OUT) : "survey"}]
 set path_count [expr {[info exists ::env(SURVEY_PATHS)] ? $::env(SURVEY_PATHS) : 12}]
-dict for {mode sdc} [dict filter $mode_sdc key full half] {
+dict for {mode sdc} $mode_sdc {
     read_sdc -mode $mode $sdc
     define_scene ss_$mode -mode $mode -liberty $slow_libs
 }
@@ -34,7 +30,7 @@ if {[info exists ::env(SURVEY_SPEF)] && $::env(SURVEY_SPEF) ne ""} {
 set propagated [expr {[info exists ::env(SURVEY_CLOCKS)] && $::env(SURVEY_CLOCKS) eq "propagated"}]
 if {$propagated} {
     set ::clock_tree_built 1
-    dict for {mode sdc} [dict filter $mode_sdc key full half] {
+    dict for {mode sdc} $mode_sdc {
         set_mode $mode
         set_propagated_clock [all_clocks]
         read_sdc -mode $mode $sdc
@@ -81,6 +77,18 @@ proc inst_location {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Paths of the plan's cases: both 64-entry matches, the merge loop, the
+# inbound crossing macros and the mesh ports
+set watched {
+    "snoop match" pins {u_snoop.s2_index*/D}
+    "request match" pins {u_tracker.b_match*/D}
+    "merge registers" pins {u_merge.*/D}
+    "line store macros" pins {u_merge.u_line_*/*}
+    "inbound macros" pins {u_ib_xbuf.u_*.u_macro/*}
+    "mesh inputs" from_ports {mesh_*}
+    "mesh outputs" ports {mesh_*}
+}
+
 proc compare_slack {a b} {
     set slack_a [get_property $a slack]
     set slack_b [get_property $b slack]
@@ -88,7 +96,7 @@ proc compare_slack {a b} {
 }
 
 set report [open $out.rpt w]
-dict for {mode sdc} [dict filter $mode_sdc key full half] {
+dict for {mode sdc} $mode_sdc {
     set ends [find_timing_paths -path_delay max -scenes ss_$mode -group_path_count 200000 -endpoint_path_count 1 \
                   -slack_max 0]
     set by_unit [dict create]
@@ -114,6 +122,20 @@ dict for {mode sdc} [dict filter $mode_sdc key full half] {
     foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $by_class] {
         puts [format "survey: %s   class %-18s %6d" $mode $class $count]
     }
+    # Worst slack of the paths that the plan watches
+    foreach {label kind pattern} $watched {
+        set objects [expr {$kind eq "pins" ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
+        if {![llength $objects]} {
+            puts "survey: $mode   watch $label: no object matches $pattern"
+            continue
+        }
+        set option [expr {$kind eq "from_ports" ? "-from" : "-to"}]
+        set worst [find_timing_paths -path_delay max -scenes ss_$mode $option $objects -group_path_count 1 -endpoint_path_count 1]
+        set slacks [lmap end $worst { get_property $end slack }]
+        puts [format "survey: %s   watch %-22s %s" $mode $label \
+                  [expr {[llength $slacks] ? [format "%.1f ps" [tcl::mathfunc::min {*}$slacks]] : "no path"}]]
+    }
+
     # Worst paths, one per endpoint
     set index 0
     set worst_ends [find_timing_paths -path_delay max -scenes ss_$mode -group_path_count $path_count -endpoint_path_count 1]
