@@ -389,6 +389,10 @@ dict for {index chain} $chains {
         }
         dict set listed $name $index
         lappend domains [clock_domain [[$inst findITerm CLK] getNet]]
+        if {[$inst findITerm SI] eq "NULL"} {
+            lappend scan_faults "chain $index: $name has no scan input"
+            break
+        }
         if {![reaches [[$inst findITerm SI] getNet] $previous]} {
             lappend scan_faults "chain $index: $name does not take the previous stage"
         }
