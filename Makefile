@@ -11,9 +11,9 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 SDC := constraints/ioc_full.sdc constraints/ioc_half.sdc constraints/ioc_shift.sdc
 
 .PHONY: all test ci bench lint model synth floorplan place picture equiv macro-hold-cells hold-cells pictures \
-        early check-floorplan check-floorplan-fault signoff signoff-1.0 signoff-1.1 signoff-2.0 clean
+        early check-floorplan check-floorplan-fault signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 clean
 
-all: handoff eco1-handoff compact-handoff eco2-handoff
+all: handoff eco1-handoff compact-handoff eco2-handoff fast-handoff
 
 # Tool steps (synthesis, layout, simulation runs, equivalence)
 include tools/tools.mk
@@ -39,15 +39,21 @@ lint:
 early: $(BUILD)/pnr/3_place.def
 	signoff run signoff/ioc.toml -j $(THREADS) --early $(BUILD)/pnr/3_place.def
 
-# Release 2.1: ECO 2 on release 2.0's routed layout, from synthesis to its
-# hand-off views, then the whole sign-off of its configuration and the
-# project's own checks on its netlist and layout; every one runs, and any
-# failure fails the target
+# Release 3.0: the 1 GHz speed grade, from synthesis to its hand-off views,
+# then the whole sign-off of its configuration and the project's own checks
+# on its netlist and layout; every one runs, and any failure fails the target
 SIGNOFF_SCRIPTS := xcheck scan-shift switch-sim check-floorplan clock-report macro-hold-cells hold-cells \
     handoff-sdc-compare handoff-arcs
 # SIGNOFF_FLAGS passes --record or --release to the sign-off
 SIGNOFF_FLAGS ?=
-signoff: eco2-handoff
+signoff: fast-handoff
+	@status=0; signoff run signoff/ioc_fast.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	exit $$status
+
+# Release 2.1: ECO 2 on release 2.0's routed layout, its hand-off views, the
+# whole sign-off of its configuration and the project's checks
+signoff-2.1: eco2-handoff
 	@status=0; signoff run signoff/ioc_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	exit $$status

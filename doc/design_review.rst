@@ -365,3 +365,106 @@ the ECO.
      - minor
      - The interface now gives the fate of those reads and writes, the ERROR bits and the condition for reopening. It gives no cycle bound, which stays open.
      - bench overlap runs, which go on with traffic after the resets, so a hang fails them
+
+Review of release 3.0
+---------------------
+
+The plan of the 1 GHz speed grade (Release 3.0: plan of the 1 GHz speed
+grade) was reviewed before any layout of the speed grade's netlist, against
+the requirements, the specification, the interface and the plan alone. The
+reviewer worked the tracker match across 64 entries, the snoop bound, the
+merge loop, the crossing macros, the FULL to HALF switch at the new
+periods, the mesh port budgets, hold at FF after threshold swaps and static
+IR drop, and checked the budget arithmetic and the attempt rules. The fixes
+below were put into the plan and the flow before attempt 1, and the figures
+in the last column come from the runs named there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The budget gives a number only for threshold swaps, so its parts do not add up to the 122.6 ps miss behind the tree, and a worst path with three RVT gates can gain only about 26 ps from swaps.
+     - serious
+     - The plan now budgets by stage with measured figures: setup repair at placement against 1.0 ns with a 40 ps aim takes the worst slack from -46.6 ps (release 2.1's netlist, repaired for 1.176 ns) to +89.4 ps; the tree costs 85.4 ps; repair behind it, after global routing and in the ECO brings it back to +31.2 ps. The split of the tree's loss into skew, hold cells and repair on single paths was not made.
+     - survey at placement, behind the tree and after routing (runs/speed-grade.rst, attempt 1)
+   * - S2
+     - Release 2.1's mesh paths were synthesized for 1.176 ns, not 1.0 ns, and the survey read release 2.1's netlist, not the speed grade's.
+     - minor
+     - The plan's sentence is corrected. Every stage of attempt 1 was surveyed on the speed grade's own netlist. A synthesis at a tighter mesh period is kept as an option ahead of any RTL change; attempt 1 did not need it.
+     - attempt 1 surveys
+   * - S3
+     - Counting failures by capturing unit can hide failing match paths, one snoop and one request endpoint already failed at placement, and no same-cycle fallback is named.
+     - serious
+     - The survey reports the worst slack into both matches in every mode and stage (``u_snoop.s2_index`` and the request match ``u_tracker.b_match``). Release 2.1's routed layout at 1.0 ns: snoop +8.8 ps, request -22.9 ps. Attempt 1: +244.2 and +163.0 ps at placement, +85.9 and +114.9 ps behind the tree, +104.1 and +98.9 ps routed. No RTL fallback was worked out, because none was needed.
+     - survey watch lines; sign-off ``slack``
+   * - S4
+     - The plan counts the snoop bound from the cycle the snoop is taken, not from the cycle it is valid on ``mesh_snp``.
+     - minor
+     - The bench's fabric model measures from the cycle it sends the snoop to the cycle SnpData leaves, and fails above six. At the 1.0 ns period the longest was 5 mesh cycles in the ``snoop_latency`` run. The RTL is unchanged, so the count does not depend on the period.
+     - ``make fast-bench``, run ``test=snoop_latency``; sign-off ``bench``
+   * - S5
+     - The merge loop's 67 failing endpoints behind the tree have no fix, and the macros' early clock takes setup from the write back into the line store.
+     - serious
+     - Watched as two groups (merge registers, line store macro pins). Setup repair at the speed grade's target closes them in attempt 1: +106.4 and +156.7 ps at placement, +88.2 and +65.7 ps behind the tree, +59.5 and +66.2 ps routed. The macro figures rest on the typical view derated by 10%, as before.
+     - survey watch lines; sign-off ``slack``
+   * - S6
+     - The inbound macros' mesh side fails with ideal clocks, so neither the tree nor swaps explain it, and the plan puts both clock pins of a crossing macro in one domain.
+     - serious
+     - The plan now counts each clock pin in the domain of its own clock. The inbound macro pins meet in attempt 1: +140.8 ps at placement, +55.1 ps behind the tree, +54.1 ps routed. No pointer copies were added.
+     - survey watch ``inbound macros``; ``clock-report`` (every macro clock pin in its domain's skew)
+   * - S7
+     - The mesh synchronizers lose resolution time, and their failure rate is not recomputed.
+     - minor
+     - Not recomputed. At 1.0 ns the mesh synchronizers have the resolution time that the io synchronizers already had in release 2.1. Their first stages stay off the scan chains and carry no hold cells, which the floorplan check and the hold-cell count show; adjacency of the two stages is not checked.
+     - ``check-floorplan`` (synchronizer first stages); not checked: failure rate and adjacency
+   * - S8
+     - The switching simulation must run in zero delay with traffic checked, and the gating check at each switch NAND2 is not named.
+     - minor
+     - The switching simulation runs the routed netlist without delays at 1.0 and 2.0 ns, with 100 round trips, snoop hits and every line checked. The mesh pulse limit follows the run's period (``speed/switch_tb.patch``). No clock gating check is set at the switch gates; the enables come from falling-edge flops whose paths are timed in every mode.
+     - ``switch-sim`` in ``make fast-checks``
+   * - S9
+     - A port register clocked ahead of the mean arrival loses up to half the skew from the 520 ps share, and the mesh ports seem to get no driver or load.
+     - serious
+     - Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the constraints, as the limits' catch-all asks. The port paths are timed against each register's own clock arrival, so an early register shows as a smaller slack. Mesh inputs and outputs are watched: +107.6 and +155.2 ps at placement, +59.2 and +126.9 ps behind the tree, +41.5 and +94.5 ps routed.
+     - survey watch lines; sign-off ``slack``, ``constrained``
+   * - S10
+     - Repair after global routing aims 10 ps past zero while hold repair may not take a path below 20 ps, so endpoints between 0 and 20 ps get no hold cells, and attempts are judged on setup alone.
+     - serious
+     - Hold repair in the speed grade may take a path down to 5 ps of setup (``hold_setup_margin``). Each stage's log gives hold at FF in every mode, and attempt 1 is judged on it: +5.6 ps behind the tree, +7.5 ps after routing, +14.1 ps after the ECO.
+     - the flow's stage logs; sign-off ``slack``; ``hold-cells``
+   * - S11
+     - The 290 mW estimate is not broken down.
+     - minor
+     - The figure is replaced by sign-off's own split of the workload's power on the final database.
+     - sign-off ``power`` and ``ir``
+   * - S12
+     - The throughput goal at 1.0 ns is not worked, and with both sides at one line per nanosecond any lost io cycle misses it.
+     - serious
+     - Run before layout: the bench at the 1.0 ns period gives 1000 and 1000 lines per 1000 mesh cycles. The bench's clocks have one fixed phase between the io and mesh clocks, and other phases were not run.
+     - ``make fast-bench``, run ``test=workload``; sign-off ``bench``, ``goals``
+   * - S13
+     - "Near zero" is not a number, an attempt that misses at the tree is never routed, and attempts are judged on setup alone.
+     - serious
+     - The plan now routes an attempt whose tree stage ends at -20 ps or better with a total under 1 ns, routes the best attempt in every case, and judges each on setup, hold, SLVT share, area and congestion at each stage, and on the whole sign-off at the end.
+     - runs/speed-grade.rst
+   * - S14
+     - Attempt 2's SLVT flops contradict the rule that flops stay LVT, and an RTL change in attempt 3 needs the protocol models and a review.
+     - minor
+     - The rule stands in one place: flops, clock gates, clock cells, buffers and hold cells stay LVT, and placement fails otherwise. An RTL change would rerun the protocol models, the bench, equivalence and a review. Neither option was used.
+     - placement's threshold check
+   * - S15
+     - SHIFT is not surveyed, and the documents that need the new periods are not listed.
+     - minor
+     - SHIFT is surveyed with FULL and HALF, and hold at FF in SHIFT is in every stage log. The specification, the interface and the integration notes gain the speed grade's clocks, budgets and insertion delays.
+     - survey; sign-off ``slack``; documents of release 3.0
+   * - S16
+     - No area or utilization budget is given for the compact outline.
+     - minor
+     - Attempt 1 used 66% of the core after placement and 67% behind the tree, against 66% and 67% for release 2.0. Global routing ended with 20 tracks of overflow on 18 gcell edges and no edge short of tracks (release 2.0: 24 on 21), which detailed routing absorbed.
+     - stage logs; sign-off ``goals`` (die area)

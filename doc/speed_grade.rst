@@ -62,14 +62,13 @@ and end at the tracker's head and entry state (``head_index``, ``entry_state``,
 worst path 13 are RVT, 2 LVT and 7 SLVT; over the 20 worst paths 3 to 14
 gates of each are RVT.
 
-Release 2.1's netlist was synthesized against the FULL constraints, whose
-tightest clock was already ``clk_io_g5`` at 1.0 ns, so synthesis aimed at
-1.0 ns for every path. The synthesis of the same RTL against the speed
-grade's constraints (``make fast-synth``) gives 48,188 cells and 24 macros,
-met by the synthesis estimate with 2 ps to spare, LVT 28.9%, RVT 65.6% and
-SLVT 5.5% (release 2.1's: 47,695 cells, 27.6%, 68.9% and 3.5%). The gain
-must therefore come from the layout: placement, threshold swaps and the
-clock tree.
+Release 2.1's mesh paths were synthesized against 1.176 ns. The synthesis
+of the same RTL against the speed grade's constraints (``make fast-synth``)
+gives 48,188 cells and 24 macros, met by the synthesis estimate with 2 ps to
+spare, LVT 28.9%, RVT 65.6% and SLVT 5.5% (release 2.1's: 47,695 cells,
+27.6%, 68.9% and 3.5%). The estimate counts wires by fan-out alone, so the
+rest must come from the layout: placement, threshold swaps and the clock
+tree.
 
 Budget of the 176 ps
 --------------------
@@ -126,19 +125,28 @@ Attempts
 --------
 
 Each attempt is judged at placement and after the clock trees, with the
-worst paths read and their cause written in ``runs/speed-grade.rst``;
-routing starts only with the tree's worst setup slack near zero. If 1 GHz is
-missed after three different, well-founded attempts, the miss stays in
-``signoff/pending`` and the README with the best period and figures and what
-limits it, and the release goes on from the best routed database.
+worst paths read and their cause written in ``runs/speed-grade.rst``. It is
+judged on setup and hold in FULL, HALF and SHIFT, the SLVT share, the
+utilization and the global routing overflow, and on the whole sign-off at
+the end. An attempt is routed when its tree stage ends at -20 ps or better
+in setup with a total under 1 ns; the best attempt is routed in any case. If
+1 GHz is missed after three different, well-founded attempts, the miss stays
+in ``signoff/pending`` and the README with the best period and figures and
+what limits it, and the release goes on from the best routed database.
+
+Flops, clock gates, clock mux cells, buffers and hold cells stay LVT in
+every attempt; placement fails otherwise. SLVT flops would need this rule
+changed, counted in the SLVT share and checked for hold at FF. An RTL change
+reruns the protocol models, the bench, equivalence and a review of its own.
 
 1. Release 2.0's layout flow unchanged (settings ``flow/settings_fast.tcl``
    read release 2.0's), on the speed grade's netlist and constraints, with
-   the setup margins above.
-2. Chosen from the first attempt's paths: a tighter tree skew on the mesh
-   domain, placement of the tracker's state near its head logic, or SLVT
-   flops at the launch and capture of the failing paths (the tree's own
-   flops stay LVT).
+   the setup margins above and hold repair allowed down to 5 ps of setup
+   (``hold_setup_margin``), under the 10 ps that repair after global routing
+   aims for.
+2. Chosen from the first attempt's paths: synthesis of the mesh domain
+   against a tighter period, a tighter tree skew on the mesh domain, or
+   placement of the tracker's state near its head logic.
 3. The last resort: an RTL change of the paths that stay, under the rules
    above.
 
@@ -171,8 +179,9 @@ Snoop hit to data out within six fabric cycles
 
 Crossing macros clocked from both domains
     Each crossing buffer macro has a write clock in one domain and a read
-    clock in the other. Both clock pins count in that domain's insertion
-    delay and skew. The crossing bound (``set_max_delay`` of the smaller of
+    clock in the other (the inbound row writes on io and reads on mesh, the
+    outbound row the reverse). Each clock pin counts in the insertion delay
+    and skew of the domain of its own clock. The crossing bound (``set_max_delay`` of the smaller of
     the mesh and io periods) stays 1.0 ns, because ``clk_io_g5`` was already
     at 1.0 ns.
 
@@ -199,6 +208,7 @@ Hold at FF after threshold swaps
 IR drop with the higher mesh power
     Release 2.1's static IR drop was 1.91% (13.3 mV) on VSS with 250.7 mW on
     the workload at TT. The mesh domain's switching rises with its clock
-    (x1.176) and leakage with the threshold shares; an estimate of about
-    290 mW gives about 2.2%, under the 3% bar. The power grid stays release
-    2.0's.
+    (x1.176) and leakage with the threshold shares. The drop scales with the
+    power, so the 3% bar (21 mV) allows about 396 mW. The power grid stays
+    release 2.0's, and the sign-off's own split of the workload's power on
+    the final database replaces any estimate.

@@ -93,7 +93,22 @@ fast-place-checks: fast-place
 	@status=0; for check in check-floorplan check-floorplan-fault check-floorplan-spare-fault scan-shift scan-shift-fault; do \
 	    SCAN_FIRST_STAGES_OFF=1 $(MAKE) --no-print-directory $$check $(FAST_VARS) SCAN_CASE=_fast_placed || status=1; \
 	done; \
+	$(MAKE) --no-print-directory fast-scan-rule-fault || status=1; \
 	exit $$status
+
+# The scan rule must fail where the chain list holds a synchroniser first stage
+.PHONY: fast-scan-rule-fault
+fast-scan-rule-fault: fast-place
+	@tests/cases/first_stage_on_chain.sh $(FAST_DIR)/pnr/scan_chains.txt $(FAST_DIR)/pnr/cases/first_stage_chains.txt
+	@if RESULT_DIR=$(FAST_DIR)/pnr CHAIN_FILE=$(FAST_DIR)/pnr/cases/first_stage_chains.txt SCAN_FIRST_STAGES_OFF=1 \
+	    LAYOUT_VARIANT=fast $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(FAST_DIR)/pnr/cases/scan_rule_check.log 2>&1; then \
+	    cat $(FAST_DIR)/pnr/cases/scan_rule_check.log; echo "fast-scan-rule-fault: the check passed a first stage on a chain"; exit 1; \
+	elif grep -q "^FAIL synchroniser first stages off the chains: 1 on a chain" $(FAST_DIR)/pnr/cases/scan_rule_check.log; then \
+	    grep -E "^FAIL" $(FAST_DIR)/pnr/cases/scan_rule_check.log; echo "fast-scan-rule-fault: the check failed as it must"; \
+	else \
+	    cat $(FAST_DIR)/pnr/cases/scan_rule_check.log; echo "fast-scan-rule-fault: the check failed, but not on the scan rule"; exit 1; \
+	fi
 
 # The project's own checks on the routed netlist and layout; every one runs.
 # The switching simulation runs at the speed grade's periods, with the mesh

@@ -6,6 +6,12 @@
 
 source flow/settings_compact.tcl
 
+# Scan
+# The register domain's first stages of the clock switches' enables stay off
+# the chains, as the scan rule asks. Their source is a switch flop, which
+# belongs to no domain, so the stitch's own crossing test does not find them.
+lappend scan_off_chain {^u_regs\.u_sync_(io|mesh)_on_b\.stage\\?\[0\\?\]}
+
 # Placement
 # Setup repair at placement aims 40 ps past zero, because on release 2.1's
 # netlist the worst slack fell by 76 ps from placement to the built tree
