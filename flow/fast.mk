@@ -73,6 +73,11 @@ fast-layout: $(FAST_SYNTH)
 fast-handoff: fast-layout
 	@$(MAKE) --no-print-directory handoff $(FAST_VARS)
 
+# The budgets, insertion delays and abstract of the integration notes
+.PHONY: fast-handoff-tables
+fast-handoff-tables: fast-handoff
+	@$(MAKE) --no-print-directory handoff-sdc handoff-insertion handoff-abstract $(FAST_VARS)
+
 fast-pictures: fast-layout
 	@$(MAKE) --no-print-directory picture routed-picture $(FAST_VARS)
 	convert $(FAST_DIR)/pnr/layout.png -resize 640x -colors 64 PNG8:runs/fast-placed.png
@@ -91,10 +96,14 @@ fast-equiv: $(FAST_DESIGN)
 # Floorplan, spare, scan and their faults on the placed layout
 fast-place-checks: fast-place
 	@status=0; for check in check-floorplan check-floorplan-fault check-floorplan-spare-fault scan-shift scan-shift-fault; do \
-	    SCAN_FIRST_STAGES_OFF=1 $(MAKE) --no-print-directory $$check $(FAST_VARS) SCAN_CASE=_fast_placed || status=1; \
+	    $(MAKE) --no-print-directory fast-placed-$$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory fast-scan-rule-fault || status=1; \
 	exit $$status
+
+# One check of the placed layout, with the speed grade's variables
+fast-placed-%: fast-place
+	@SCAN_FIRST_STAGES_OFF=1 $(MAKE) --no-print-directory $* $(FAST_VARS) SCAN_CASE=_fast_placed
 
 # The scan rule must fail where the chain list holds a synchroniser first stage
 .PHONY: fast-scan-rule-fault
