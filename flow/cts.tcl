@@ -77,6 +77,34 @@ foreach port $clock_ports {
         lappend port_wires [clock_output_net [$block findInst [get_name $buffer]]]
     }
 }
+
+# Split each port wire halfway to its loads, where the settings ask for it
+# The wire to a switch in the middle of the die is about 100 um long, and at
+# 1 GHz the switch flops at its far end saw 67 ps of slew at TT, over the
+# 60 ps limit.
+if {[info exists clock_port_repeater]} {
+    foreach wire $port_wires {
+        set driver [[$wire getFirstOutput] getInst]
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach iterm [$wire getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr loads
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set x [expr {($driver_x + $sum_x / $loads) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $sum_y / $loads) / 2.0 / $dbu}]
+        set name [$wire getName]
+        set repeater [insert_buffer -buffer_cell $clock_port_repeater -net [get_nets $name] -location [list $x $y] \
+                          -buffer_name ${name}_repeater -net_name ${name}_far]
+        lappend port_wires [clock_output_net [$block findInst [get_name $repeater]]]
+        puts [format "cts: %s split at (%.1f, %.1f) um" $name $x $y]
+    }
+}
 detailed_placement
 
 # Route the port wires on M6 and M7 with a wide, spaced rule

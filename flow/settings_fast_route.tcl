@@ -5,6 +5,11 @@
 
 source flow/settings_compact_route.tcl
 
+# Clock tree
+# Each clock port wire gets a second strong buffer halfway to its switch, to
+# keep the switch flops' clock slew at TT under 60 ps at 1 GHz
+set clock_port_repeater BUFx16f_ASAP7_75t_L
+
 # Timing repair after the tree
 set cts_setup_margin 20
 # Hold repair may take a path down to 5 ps of setup, under the 10 ps that
