@@ -391,7 +391,7 @@ in the last column come from the runs named there.
    * - S1
      - The budget gives a number only for threshold swaps, so its parts do not add up to the 122.6 ps miss behind the tree, and a worst path with three RVT gates can gain only about 26 ps from swaps.
      - serious
-     - The plan now budgets by stage with measured figures: setup repair at placement against 1.0 ns with a 40 ps aim takes the worst slack from -46.6 ps (release 2.1's netlist, repaired for 1.176 ns) to +89.4 ps; the tree costs 85.4 ps; repair behind it, after global routing and in the ECO brings it back to +31.2 ps. The split of the tree's loss into skew, hold cells and repair on single paths was not made.
+     - The plan now budgets by stage with measured figures: setup repair at placement against 1.0 ns with a 40 ps aim takes the worst slack from -46.6 ps (release 2.1's netlist, repaired for 1.176 ns) to +89.4 ps; the tree costs 107.3 ps on the layout of record (to +3.7 ps); repair behind it, after global routing and in the ECO brings it back to +24.0 ps. The split of the tree's loss into skew, hold cells and repair on single paths was not made.
      - survey at placement, behind the tree and after routing (runs/speed-grade.rst, attempt 1)
    * - S2
      - Release 2.1's mesh paths were synthesized for 1.176 ns, not 1.0 ns, and the survey read release 2.1's netlist, not the speed grade's.
@@ -401,7 +401,7 @@ in the last column come from the runs named there.
    * - S3
      - Counting failures by capturing unit can hide failing match paths, one snoop and one request endpoint already failed at placement, and no same-cycle fallback is named.
      - serious
-     - The survey reports the worst slack into both matches in every mode and stage (``u_snoop.s2_index`` and the request match ``u_tracker.b_match``). Release 2.1's routed layout at 1.0 ns: snoop +8.8 ps, request -22.9 ps. Attempt 1: +244.2 and +163.0 ps at placement, +85.9 and +114.9 ps behind the tree, +104.1 and +98.9 ps routed. No RTL fallback was worked out, because none was needed.
+     - The survey reports the worst slack into both matches in every mode and stage (``u_snoop.s2_index`` and the request match ``u_tracker.b_match``). Release 2.1's routed layout at 1.0 ns: snoop +8.8 ps, request -22.9 ps. Attempt 1: +251.9 and +207.8 ps at placement, +138.6 and +160.9 ps behind the tree, +130.6 and +80.1 ps routed (layouts b and c of the closure record). No RTL fallback was worked out, because none was needed.
      - survey watch lines; sign-off ``slack``
    * - S4
      - The plan counts the snoop bound from the cycle the snoop is taken, not from the cycle it is valid on ``mesh_snp``.
@@ -411,12 +411,12 @@ in the last column come from the runs named there.
    * - S5
      - The merge loop's 67 failing endpoints behind the tree have no fix, and the macros' early clock takes setup from the write back into the line store.
      - serious
-     - Watched as two groups (merge registers, line store macro pins). Setup repair at the speed grade's target closes them in attempt 1: +106.4 and +156.7 ps at placement, +88.2 and +65.7 ps behind the tree, +59.5 and +66.2 ps routed. The macro figures rest on the typical view derated by 10%, as before.
+     - Watched as two groups (merge registers, line store macro pins). Setup repair at the speed grade's target closes them in attempt 1: +130.5 and +184.0 ps at placement, +49.8 and +114.4 ps behind the tree, +82.5 and +91.2 ps routed. The macro figures rest on the typical view derated by 10%, as before.
      - survey watch lines; sign-off ``slack``
    * - S6
      - The inbound macros' mesh side fails with ideal clocks, so neither the tree nor swaps explain it, and the plan puts both clock pins of a crossing macro in one domain.
      - serious
-     - The plan now counts each clock pin in the domain of its own clock. The inbound macro pins meet in attempt 1: +140.8 ps at placement, +55.1 ps behind the tree, +54.1 ps routed. No pointer copies were added.
+     - The plan now counts each clock pin in the domain of its own clock. The inbound macro pins meet in attempt 1: +140.5 ps at placement, +64.9 ps behind the tree, +89.3 ps routed. No pointer copies were added.
      - survey watch ``inbound macros``; ``clock-report`` (every macro clock pin in its domain's skew)
    * - S7
      - The mesh synchronizers lose resolution time, and their failure rate is not recomputed.
@@ -431,12 +431,12 @@ in the last column come from the runs named there.
    * - S9
      - A port register clocked ahead of the mean arrival loses up to half the skew from the 520 ps share, and the mesh ports seem to get no driver or load.
      - serious
-     - Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the constraints, as the limits' catch-all asks. The port paths are timed against each register's own clock arrival, so an early register shows as a smaller slack. Mesh inputs and outputs are watched: +107.6 and +155.2 ps at placement, +59.2 and +126.9 ps behind the tree, +41.5 and +94.5 ps routed.
+     - Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the constraints, as the limits' catch-all asks. The port paths are timed against each register's own clock arrival, so an early register shows as a smaller slack. Mesh inputs and outputs are watched: +115.1 and +155.5 ps at placement, +29.2 and +169.6 ps behind the tree, +26.0 and +122.6 ps routed.
      - survey watch lines; sign-off ``slack``, ``constrained``
    * - S10
      - Repair after global routing aims 10 ps past zero while hold repair may not take a path below 20 ps, so endpoints between 0 and 20 ps get no hold cells, and attempts are judged on setup alone.
      - serious
-     - Hold repair in the speed grade may take a path down to 5 ps of setup (``hold_setup_margin``). Each stage's log gives hold at FF in every mode, and attempt 1 is judged on it: +5.6 ps behind the tree, +7.5 ps after routing, +14.1 ps after the ECO.
+     - Hold repair in the speed grade may take a path down to 5 ps of setup (``hold_setup_margin``). Each stage's log gives hold at FF in every mode, and attempt 1 is judged on it: +7.1 ps behind the tree, +7.2 ps after routing, +13.2 ps after the ECO (layout of record).
      - the flow's stage logs; sign-off ``slack``; ``hold-cells``
    * - S11
      - The 290 mW estimate is not broken down.
@@ -466,5 +466,5 @@ in the last column come from the runs named there.
    * - S16
      - No area or utilization budget is given for the compact outline.
      - minor
-     - Attempt 1 used 66% of the core after placement and 67% behind the tree, against 66% and 67% for release 2.0. Global routing ended with 20 tracks of overflow on 18 gcell edges and no edge short of tracks (release 2.0: 24 on 21), which detailed routing absorbed.
+     - Attempt 1 used 66% of the core after placement and 67% behind the tree, against 66% and 67% for release 2.0. Global routing ended with 25 tracks of overflow on 23 gcell edges and no edge short of tracks (release 2.0: 24 on 21), which detailed routing absorbed.
      - stage logs; sign-off ``goals`` (die area)

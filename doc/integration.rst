@@ -3,8 +3,10 @@ Integration notes
 
 The IOC is handed to the die top as a hard block: GDS, a LEF abstract,
 Liberty timing views at SS, TT and FF, the routed netlist, SPEF and the three
-mode SDCs. For release 2.1, ``make eco2-handoff`` (which ``make signoff``
-runs) builds them from the ECO's layout into ``build/eco2/handoff``, and
+mode SDCs. For release 3.0, the 1 GHz speed grade, ``make fast-handoff``
+(which ``make signoff`` runs) builds them into ``build/fast/handoff``. For
+release 2.1, ``make eco2-handoff`` builds them from the ECO's layout into
+``build/eco2/handoff``, and
 ``make compact-handoff`` builds release 2.0's into ``build/compact/handoff``.
 ``make eco1-handoff`` still builds release 1.1's views into
 ``build/eco1/handoff``, and ``make handoff`` release 1.0's into
@@ -14,6 +16,133 @@ timing budgets on a smaller outline (Release 2.0 below), so its views replace
 release 1.1's wherever the die top has room for the old outline. Eight copies are placed on the I/O die, one for each x16
 root port, with the mesh pins facing the mesh stop (north) and the controller
 pins facing the PCIe controller (south).
+
+Release 3.0
+-----------
+
+Release 3.0 runs the mesh clocks at 1000 MHz (``clk_mesh``, FULL) and
+500 MHz (``clk_mesh_half``, HALF) with release 2.1's function, on release
+2.0's outline of 186.840 x 149.580 um. It is a new layout, so its cells,
+routes, clock tree and spare cells stand in new places, and every view
+replaces release 2.1's. Use it where the mesh PLL runs at 1 GHz; at 850 MHz
+release 2.1's views stay valid.
+
+What stays as in release 2.1: the ports, their edges, layers and order (the
+LEF abstract has the same 597 and 596 pins on M5 and M7 north, 674 and 674
+south, 57 on M4 and 61 on M6 west, and 34 straps each of VDD and VSS on
+M9), the register map, the resets, the scan ports and chain domains (chain 2
+holds 382 flops), and the spare clusters (43 clusters by domain, with the
+names and contents given under Release 2.0). The two register-domain first
+stages of the clock switches' enables are plain flops off the chains in
+release 3.0, where release 2.1 kept them as scan flops with their scan
+enable and scan input tied low.
+
+What changes at the die top is timing. The mesh ports' budgets are 45% of
+the new periods, from ``make fast-handoff-tables`` (``sdc/budgets.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - FULL
+     - HALF
+     - SHIFT
+   * - mesh (``mesh_``), 602 inputs and 591 outputs
+     - 450 ps of ``clk_mesh``
+     - 900 ps of ``clk_mesh_half``
+     - 5000 ps of ``tclk``
+   * - scan chains 3 to 15
+     - 500 ps of ``clk_mesh``
+     - 1000 ps of ``clk_mesh_half``
+     - 5000 ps of ``tclk``
+
+The controller, register and other scan budgets are release 2.1's. Balance
+your clocks to release 3.0's insertion delays, measured by the same
+``make fast-handoff-tables`` on its routed layout (propagated clocks, with
+the SDC's derates of 0.95 early and 1.05 late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - domain
+     - clock port
+     - sinks
+     - SS earliest (ps)
+     - SS latest (ps)
+     - FF earliest (ps)
+     - FF latest (ps)
+   * - FULL
+     - mesh
+     - ``clk_mesh``
+     - 9447
+     - 200.8
+     - 307.0
+     - 123.9
+     - 188.2
+   * - FULL
+     - io
+     - ``clk_io_g5``
+     - 1552
+     - 178.0
+     - 240.2
+     - 112.3
+     - 159.8
+   * - FULL
+     - reg
+     - ``clk_reg``
+     - 462
+     - 137.4
+     - 173.8
+     - 84.3
+     - 109.4
+   * - HALF
+     - mesh
+     - ``clk_mesh_half``
+     - 9447
+     - 208.0
+     - 313.0
+     - 129.0
+     - 192.3
+   * - HALF
+     - io
+     - ``clk_io_g4``
+     - 1552
+     - 183.8
+     - 244.6
+     - 115.9
+     - 162.2
+   * - SHIFT
+     - mesh
+     - ``tclk``
+     - 9447
+     - 212.8
+     - 317.7
+     - 132.5
+     - 196.0
+   * - SHIFT
+     - io
+     - ``tclk``
+     - 1552
+     - 201.6
+     - 264.7
+     - 129.8
+     - 178.1
+   * - SHIFT
+     - reg
+     - ``tclk``
+     - 462
+     - 150.6
+     - 185.3
+     - 94.6
+     - 118.9
+
+The reg domain's figures in HALF equal those in FULL. Each clock port wire
+carries a second strong buffer halfway to its switch in release 3.0, which
+the figures include. The latest arrival is 317.7 ps (mesh, SHIFT at SS),
+against the 350 ps budget. The static IR
+drop and the workload's power of release 3.0 are in its release record; the
+power grid is release 2.0's.
 
 Release 2.1
 -----------

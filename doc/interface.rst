@@ -56,6 +56,11 @@ Clocks, modes and domains
      - all
      - SHIFT
 
+Release 3.0, the 1 GHz speed grade, runs ``clk_mesh`` at 1000 MHz (1000 ps)
+and ``clk_mesh_half`` at 500 MHz (2000 ps); every other clock is as in the
+table. Cycle counts are the same in every release, so a figure in mesh
+cycles holds at either speed.
+
 Each domain has one glitch-free clock switch. The mesh switch selects
 ``clk_mesh`` in FULL and ``clk_mesh_half`` in HALF, the io switch selects
 ``clk_io_g5`` in FULL and ``clk_io_g4`` in HALF, and the reg switch always
@@ -932,6 +937,16 @@ for the earlier writes to become visible (about 37 mesh cycles). The combined
 rate is measured with bursts of 256 full-line writes alternating with four
 4 KB reads. Their sum is then at least 900 lines per 1000 mesh cycles, and
 each direction gets at least 400. A finer mix runs slower.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 runs the mesh clocks at 1000 and 500 MHz, with release 2.1's
+function. The mesh ports' budgets are 45% of the new periods (450 ps in
+FULL and 900 ps in HALF). Nothing that is seen at the ports or registers
+changes in mesh cycles: the throughput above, the snoop bound and every other
+count hold as in release 2.1, and at 1000 MHz one line per mesh cycle is
+64 GB/s in each direction.
 
 Changes in release 2.1
 ----------------------

@@ -188,6 +188,12 @@ Clocks and modes
      - all
      - SHIFT
 
+The 1 GHz speed grade (release 3.0) runs the mesh PLL at 1000 MHz, so
+``clk_mesh`` has a period of 1000 ps and ``clk_mesh_half`` of 2000 ps, on the
+compact outline of release 2.0. Its setup uncertainty is 3% of each period
+(30 ps and 60 ps), and the mesh ports keep 45% of the period (450 ps and
+900 ps). Every other figure of this section holds for both grades.
+
 The mesh clocks come from the mesh PLL and the io clocks from the controller
 PLL. The two pairs are asynchronous to each other, and ``clk_reg`` is
 asynchronous to all. HALF is used on power-capped platforms, which halve the

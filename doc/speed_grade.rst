@@ -121,11 +121,20 @@ and the repair at the tree, which aimed at 1.176 ns.
        RTL, applied by make to a copy (``build/fast/src``), so that releases
        1.0 to 2.1 rebuild as they are.
 
+The budget as attempt 1 measured it on the layout of record, worst setup
+slack in FULL at SS by the flow's own timing: the speed grade's netlist,
+repaired at placement against 1.0 ns with 40 ps in hand, starts the tree at
++111.0 ps (ideal clocks; release 2.1's netlist at 1.0 ns: -46.6 ps). The
+tree takes 107.3 ps (to +3.7 ps), and repair behind it, after global
+routing and in the routing ECO ends at +24.0 ps. The record "Release 3.0 speed
+grade closure" gives each stage and the sign-off's own figures.
+
 Attempts
 --------
 
 Each attempt is judged at placement and after the clock trees, with the
-worst paths read and their cause written in ``runs/speed-grade.rst``. It is
+worst paths read and their cause written in the record "Release 3.0 speed
+grade closure". It is
 judged on setup and hold in FULL, HALF and SHIFT, the SLVT share, the
 utilization and the global routing overflow, and on the whole sign-off at
 the end. An attempt is routed when its tree stage ends at -20 ps or better

@@ -201,13 +201,35 @@ of each.
      - 62,954, unchanged; 9 nets rerouted
      - 8,997 (sign-off)
 
+   * - ``fast-a1-first`` (release 3.0, attempt 1: release 2.0's flow at 1.0 ns with setup aims of 40, 20 and 10 ps)
+     - release 2.1's patched RTL (flow 8609d5e)
+     - ECO stage and GDS; sign-off ``slack`` and ``electrical`` only
+     - +89.4 / +96.3 at placement; +26.7 (sign-off, SS)
+     - 0
+     - +11.6 (sign-off, FULL at FF)
+     - 20 tracks on 18 edges after repair, none short
+     - 0 after the ECO
+     - 48,188 synthesized; 2,716 hold cells behind the tree
+     - not recorded
+
+   * - ``fast-a1`` (release 3.0: attempt 1 again with the scan rule kept in the stitch)
+     - release 2.1's patched RTL (flow 3245a22)
+     - ECO stage, GDS, hand-off views, whole sign-off
+     - +111.0 / +75.7 at placement; see the release record after routing
+     - 0
+     - see the release record
+     - 21 tracks on 19 edges after repair, none short
+     - 0 after the ECO
+     - 64,820 on the routed netlist; 3,396 hold cells behind the tree
+     - see the release record
+
 The routed rows from ``ports`` to the first ``eco`` are recorded in
 ``first-signoff.rst``, and the last in the records "Hold cells by class,
 flow against sign-off, and the thinnest setup path" and "Release 1.0", with
 each sign-off miss, its cause and its fix. The ECO's row is recorded in
 "ECO 1, poisoned completion log" and "Release 1.1". ``signoff.csv`` holds
 the main figures of the last whole run of each configuration (``ioc``,
-``ioc_eco1``, ``ioc_compact`` and ``ioc_eco2``), written by ``signoff run
+``ioc_eco1``, ``ioc_compact``, ``ioc_eco2`` and ``ioc_fast``), written by ``signoff run
 --record``. The compact rows are recorded in "Compact floorplan trials",
 "Release 2.0 closure" and "Release 2.0", and the ECO 2 rows in "ECO 2,
-LINES_OUT across io and mesh resets" and "Release 2.1", whose release run rebuilt both layouts byte for byte.
+LINES_OUT across io and mesh resets" and "Release 2.1", whose release run rebuilt both layouts byte for byte. The ``fast`` rows are recorded in "Release 3.0 speed grade closure" and "Release 3.0".

@@ -156,3 +156,147 @@ A clean clone of commit acc623b ran ``bash .ci/run`` with an empty ``HOME``
 and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` set, beside the earlier
 release run: 18 of 18 steps passed in 294 s. The longest step was release
 2.1's sign-off lock, design, bench, coverage and mutant checks (282 s).
+
+Targets of release 2.1
+----------------------
+
+"Record run" is the whole sign-off of ``signoff/ioc_eco2.toml`` with
+``--record`` on the ECO's layout of commit 974b38d, and "checks" the
+project's own checks that ``make eco2-checks`` ran on it (records
+"ECO 2" and "Release 2.1"). Figures
+that the ECO does not move were measured again on its layout; the targets
+of earlier releases are in their release records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+     - commit
+   * - LINES_OUT across io and mesh resets
+     - unchanged while ``rst_reg_n`` stays high, in either order and nested (interface, Resets)
+     - exact after four overlaps at the count's wrap in each of two runs, and 0 after all three resets together; release 1.1's RTL reads 65,536 for 65,484
+     - record run ``bench``; bench on release 1.1's RTL (record "ECO 2")
+     - 974b38d
+   * - synchronizer first stages on scan chains
+     - none (specification, scan rule)
+     - none of 109; chain 2 at 382 flops, the two stages' SE and SI tied low; release 2.0's layout fails the rule
+     - checks ``check-floorplan``, ``eco2-scan-rule-fault``
+     - 974b38d
+   * - ECO in metal only
+     - 0 cells added, removed, moved or resized; nets rerouted at most the plan's 9; base layers, clock tree, ports, pins, pin order, outline and V5 to V9 unchanged
+     - 0, 0, 0, 0; 9 nets; 0 changes in each frozen item
+     - record run ``frozen``, ``goals``
+     - 974b38d
+   * - spare cells
+     - left for the next ECO
+     - 774 cells in 43 clusters, every input still tied low; two tie nets took two loads each
+     - checks ``check-floorplan``
+     - 974b38d
+   * - die area and shape
+     - at most 27,972 um2; width over height 1.225 to 1.275
+     - 27,947.5 um2, 1.249 (release 2.0's outline)
+     - record run ``goals``
+     - 974b38d
+   * - inbound and outbound throughput, lines per 1000 mesh cycles
+     - 1000 or more
+     - 1000 and 1000 (unaligned writes 929)
+     - record run ``bench``, ``goals``
+     - 974b38d
+   * - setup and hold after routing, every mode, SS, TT and FF
+     - 0 ps or better
+     - 63 of 63 items passed: setup +14.0 ps in FULL at SS (``io_out_ready`` to ``u_ob_xbuf.read_poisoned``), +358.7 ps in HALF and SHIFT; hold +11.4 ps in FULL and HALF and +12.6 ps in SHIFT at FF
+     - record run ``slack``
+     - 974b38d
+   * - insertion delay and skew, every domain and mode
+     - 350 ps and 80 ps or less
+     - 0 misses; the clock tree unchanged from release 2.0 (at most 307.0 ps and 61.5 ps)
+     - checks ``clock-report``; record run ``frozen``
+     - 974b38d
+   * - hold cells by class
+     - reported
+     - 6,582: macro 2,407, port 2,731, scan 571, register 432, other 441
+     - checks ``hold-cells``, ``macro-hold-cells``
+     - 974b38d
+   * - slew, capacitance, fanout, port buffers
+     - no miss
+     - 19 of 19 items passed
+     - record run ``electrical``
+     - 974b38d
+   * - router markers, DRC (kit deck) and LVS
+     - none; no class beyond a stock block's
+     - 0 router violations in the ECO; routing 6 of 6, DRC 3 of 3 (258 rules), LVS 7 of 7
+     - ECO stage; record run ``routing``, ``drc``, ``lvs``
+     - 974b38d
+   * - static IR drop, per rail
+     - 3% (21 mV) or less
+     - 1.91% (13.3 mV) on VSS, 1.30% on VDD
+     - record run ``ir``
+     - 974b38d
+   * - power on the workload, FULL at TT
+     - reported
+     - 250.7 mW
+     - record run ``power``
+     - 974b38d
+   * - switching simulation, 100 round trips
+     - passes, with snoop hits
+     - passes on the ECO's routed netlist: 2,593 snoops, 791 RspFwd
+     - checks ``switch-sim``
+     - 974b38d
+   * - scan shift through all 16 chains
+     - passes
+     - passes on the ECO's routed netlist with the new chain list
+     - checks ``scan-shift``
+     - 974b38d
+   * - no unknown control output after reset, four states
+     - passes
+     - passes on the patched RTL and on the ECO's routed netlist
+     - checks ``eco2-xcheck``, ``eco2-xcheck-netlist``
+     - 974b38d
+   * - line and branch coverage
+     - 90%
+     - 99.7% of lines, 98.9% of branches, of the patched RTL
+     - record run ``coverage``
+     - 974b38d
+   * - mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 18 of 20 in control; survivors 99 and 102
+     - record run ``mutants``
+     - 974b38d
+   * - gate-level runs, synthesized and final netlists
+     - every run passes
+     - 24 of 24
+     - record run ``gatesim``
+     - 974b38d
+   * - equivalence
+     - proved
+     - the ECO's netlist equal to the resynthesized patched RTL and to the patched RTL, 11,402 of 11,402 registers
+     - record run ``equiv``, ``rtl``
+     - 974b38d
+   * - crossings, constraints, exceptions, clocks
+     - no miss
+     - crossings 13 of 13, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (43, each with its reason), clocks 27 of 27
+     - record run
+     - 974b38d
+   * - stand-alone SDCs and Liberty views
+     - same slack as the project's SDCs; every pin, clock and arc
+     - 0 differences in 42 rows; nine views agree on 2,659 pins
+     - checks ``handoff-sdc-compare``, ``handoff-arcs``
+     - 974b38d
+   * - releases 1.0, 1.1 and 2.0
+     - still build, routed DEFs unchanged
+     - 1.0 and 1.1 byte for byte from a clone; 2.0 byte for byte in the release run
+     - ``make eco1-layout build/route/7_eco.gds`` in a clone (389ebb0); release run (acc623b)
+     - 389ebb0, acc623b
+   * - CI on a clean clone
+     - about 20 minutes
+     - 18 of 18 steps passed in 294 s with an empty ``HOME`` on this machine (1,033 s for commit 4c427ce on the previous one, beside the record run)
+     - ``bash .ci/run`` in a clean clone
+     - acc623b
+
+
+Figures that rest on the SRAM macros use their typical-only Liberty views
+with a 10% derate, so they are estimates; the macros' power is the figure
+that the specification gives for each.
