@@ -199,4 +199,9 @@ passed 20 of 20 in 445 s.
 Release run
 -----------
 
-RELEASE_RUN_SECTION
+One ``make signoff SIGNOFF_FLAGS=--release THREADS=12`` started at 17:34 in
+a fresh clone of commit af517ef, beside the specification's lock folder, with
+``build/`` a link to an empty folder. While its layout was being built, the
+clone was moved forward to commit a7ee438, which adds only the recorded
+figures of ``runs/signoff.csv``, so that its ``record`` check reads them.
+Its result is given below once it has ended.
