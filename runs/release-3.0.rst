@@ -85,11 +85,14 @@ clock port wire adds about 21 ps of insertion delay (the latest mesh arrival
 in FULL at SS, by ``make fast-handoff-tables``, went from 286.3 ps on layout
 b to 307.0 ps), and ``tclk``'s wire to the mesh switch got one too. Only
 the wires of the mission clocks feed switch flops, whose slew was the
-problem; ``tclk`` feeds the switches' NAND gates alone. Keeping ``tclk``'s
-wires whole should bring SHIFT back under 350 ps, as on layout b (0
-misses), but that layout was not built: a new layout needs a whole sign-off
-of about 100 minutes and a release run after it, which did not fit before
-this release was handed in. The miss stays open.
+problem; ``tclk`` feeds the switches' NAND gates alone. A trial layout in a separate clone, with the tree stage skipping the
+``tclk`` wires (one ``continue`` in the split loop of ``flow/cts.tcl``, not
+committed), ended at +28.0 ps setup and +12.6 ps hold by the flow's
+extraction, and ``clock-report`` found 0 misses on it: mesh 333.1 ps in
+FULL, 339.0 ps in HALF and 317.2 ps in SHIFT at SS, skew at most 70.7 ps.
+That layout was not signed off: a whole sign-off takes about 100 minutes and
+a release run as long again, which did not fit before this release was
+handed in. The miss stays open, and release 3.0 is the layout above.
 
 Before and after
 ----------------

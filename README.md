@@ -126,9 +126,9 @@ Open, each with its reason:
   failed although the sign-off passes. The second buffer on each clock port
   wire, added for the clock slew at TT, costs about 21 ps, and `tclk`'s
   wires got one too, though they feed only the switches' NAND gates.
-  Keeping `tclk`'s wires whole should bring SHIFT back under 350 ps, as on
-  layout b (0 misses), but that layout was not built, because its whole
-  sign-off and release run did not fit before this hand-in
+  A trial layout with `tclk`'s wires whole had 0 misses (mesh at most
+  339.0 ps), but it was not signed off, because its whole sign-off and
+  release run did not fit before this hand-in
   ([release 3.0](runs/release-3.0.rst), "Project checks").
 - Mutant survivor 22 (bit 1 of the tracker's `slot_age` increment stuck
   at 1) survives the bench at the 1.0 ns period; release 2.1's run at
