@@ -202,9 +202,30 @@ passed 20 of 20 in 445 s.
 Release run
 -----------
 
-One ``make signoff SIGNOFF_FLAGS=--release THREADS=12`` started at 17:34 in
-a fresh clone of commit af517ef, beside the specification's lock folder, with
+One ``make signoff SIGNOFF_FLAGS=--release THREADS=12`` started in a fresh
+clone of commit af517ef, beside the specification's lock folder, with
 ``build/`` a link to an empty folder. While its layout was being built, the
 clone was moved forward to commit a7ee438, which adds only the recorded
-figures of ``runs/signoff.csv``, so that its ``record`` check reads them.
-Its result is given below once it has ended.
+figures of ``runs/signoff.csv``, so that its ``record`` check could read
+them. The clone built release 3.0 from synthesis to GDS in 11 minutes, and
+its routed DEF equals the record run's byte for byte
+(``3203caaf7a33f34b46c4e960ffa864d1b81dcf7949f5a9cda3501de13767e362``).
+Its sign-off passed 23 checks, ``lock`` among them with the lock folder
+compared, ``slack``, ``bench``, ``mutants``, ``drc`` and ``ir``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 132 s
+   PASS  slack        63 of 63 items passed, 436 s
+   PASS  bench        20 of 20 items passed, 744 s
+   PASS  mutants      2 of 2 items passed, 990 s
+   PASS  ir           2 of 2 items passed, 1033 s
+
+Its timing audits (``clocks``, ``constrained``, ``exceptions``, ``sdc``), its
+``goals`` and ``record`` checks and the project checks after it had not
+ended when this release was handed in, and the run was stopped with the
+session; it has no verdict. The project checks would have failed on the
+insertion delay above in any case, so ``make signoff`` would have exited
+with 1. The release run is to be made again on the layout that meets the
+insertion limit.

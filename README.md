@@ -89,6 +89,7 @@ checks that `make fast-checks` ran on it ([release 3.0](runs/release-3.0.rst)).
 | power on the workload, FULL at TT | reported | 262.7 mW, of which 245.4 mW in the macros and 3.2 mW leakage | record run `power` | af517ef |
 | stand-alone SDCs and Liberty views | same slack as the project's SDCs; every pin, clock and arc | 0 differences in 42 rows; nine views agree on 2,659 pins | checks `handoff-sdc-compare`, `handoff-arcs` | af517ef |
 | releases 1.0 to 2.1 | still build, routed DEFs unchanged | all four DEFs byte for byte from a clone | `make -j 2 eco1-layout eco2-layout` in a clone | af517ef |
+| release run | one `make signoff` with `--release` from a fresh clone, `build/` empty | **not finished**: the layout was rebuilt byte for byte and 23 sign-off checks passed, `lock` among them; the timing audits had not ended at hand-in | release run in a clone (af517ef, then a7ee438) | a7ee438 |
 | CI on a clean clone | about 20 minutes | 20 of 20 steps in 426 s with `HOME` unset | `bash .ci/run` in a clean clone | af517ef |
 
 Figures that rest on the SRAM macros use their typical-only Liberty views
@@ -130,6 +131,10 @@ Open, each with its reason:
   339.0 ps), but it was not signed off, because its whole sign-off and
   release run did not fit before this hand-in
   ([release 3.0](runs/release-3.0.rst), "Project checks").
+- The release run did not finish before the hand-in: its clone rebuilt the
+  layout byte for byte and passed 23 sign-off checks, but its timing audits,
+  `record` and the project checks had not ended. It is to be made again on
+  the layout that meets the insertion limit.
 - Mutant survivor 22 (bit 1 of the tracker's `slot_age` increment stuck
   at 1) survives the bench at the 1.0 ns period; release 2.1's run at
   1.176 ns caught all 30. The bench is the specification's and is locked,
