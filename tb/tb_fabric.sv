@@ -736,6 +736,10 @@ module tb_fabric
       mesh_cmp_tag    = message.tag;
       mesh_cmp_id     = message.id;
       tag_busy[message.tag] = 0;
+      // a snoop that came ahead of its grant hits when the grant arrives, so its SnpData bound counts from here
+      if (snoops.exists(message.id)) begin
+        if (snoops[message.id].delivered) snoops[message.id].sent = cycle;
+      end
     end
     mesh_rdat_valid = 0;
     if (!quiet && rdat_queue.size() != 0 && rdat_queue[0].deliver <= cycle && stop_credits[RDAT] > 0) begin
@@ -748,6 +752,9 @@ module tb_fabric
       mesh_rdat_id     = message.id;
       tag_busy[message.tag] = 0;
       rdat_sent++;
+      if (snoops.exists(message.id)) begin
+        if (snoops[message.id].delivered) snoops[message.id].sent = cycle;
+      end
     end
 
     #0.010;
