@@ -65,7 +65,10 @@ Each domain has one glitch-free clock switch. The mesh switch selects
 ``clk_mesh`` in FULL and ``clk_mesh_half`` in HALF, the io switch selects
 ``clk_io_g5`` in FULL and ``clk_io_g4`` in HALF, and the reg switch always
 selects ``clk_reg``. When ``scan_mode`` is 1, every switch selects ``tclk``
-(SHIFT). With ``scan_mode`` at 1 from power-up and ``scan_en`` at 0, the IOC
+(SHIFT). A switch turns its old source off on that source's clock and the new
+one on with the new clock, so both sources of a switch must run from the MODE
+write until MODE_STATUS matches MODE. At other times the source that a switch
+does not select may be stopped. With ``scan_mode`` at 1 from power-up and ``scan_en`` at 0, the IOC
 works as in FULL with every domain on ``tclk``, whether or not the mission
 clocks keep running, and the power-up reset counts ``tclk`` cycles. MODE is
 not written in scan mode. In this document "mesh cycle", "io cycle" and "reg cycle" mean a cycle
@@ -214,7 +217,7 @@ Ports
      - out
      - 6
      - mesh
-     - tracker entry
+     - tracker entry, 0 to TRACKER_DEPTH - 1
    * - mesh_req_credit
      - in
      - 1
@@ -409,7 +412,7 @@ line. A read carries no data and can cover up to 4096 bytes.
      - 0 posted write (MWr), 1 read (MRd), 2 and 3 reserved
    * - 2
      - ep
-     - the write data is poisoned
+     - the write data is poisoned (writes only, ignored in a read)
    * - 12:3
      - tag
      - PCIe tag, returned in the completion
@@ -673,7 +676,21 @@ snoop. RspFwd and its SnpData carry the same write id. Because the channels are
 unordered, SnpData may leave before or after its RspFwd. A
 snoop that takes an owned line also cancels a writeback of it that has not
 started, and a partial write to it that has not started asks for ownership
-again.
+again. The snoop frees the line's tracker entry as it takes the line, so a
+request to an alias line or a RdCur of the same line may be sent before the
+RspFwd and SnpData leave.
+
+RspI and RspIGiveUp are valid on ``mesh_rsp`` at most 16 mesh cycles after
+the cycle in which the snoop was valid on ``mesh_snp``. For a snoop that is
+held for a grant, the 16 cycles count from the cycle in which that grant
+arrived (GntE on ``mesh_cmp`` or the RdOwn data on ``mesh_rdat``). Every mesh
+cycle in which the IOC has no ``rsp`` credit adds one cycle to the bound.
+
+A snoop can meet a line whose writeback has started. The IOC then still holds
+the grant and answers RspI, and the WbData is valid on ``mesh_wdat`` at most
+16 mesh cycles after the RspI, provided that more than four ``wdat`` credits
+remain. With four or fewer, the WbData waits for credits and no bound is
+given.
 
 Rules for the mesh stop and the home
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -709,7 +726,9 @@ An access starts when ``reg_req`` is 1, with ``reg_wr``, ``reg_addr`` and
 ``reg_wdata`` stable. The IOC drives ``reg_ack`` to 1 for one reg cycle, one
 or more cycles later, and ``reg_rdata`` is valid in that cycle. An access ends
 in the cycle in which ``reg_req`` and ``reg_ack`` are both 1. ``reg_req`` may
-stay at 1 to start the next access at once. Every access is acknowledged.
+stay at 1 to start the next access at once. Every access is acknowledged,
+and a request held on ``reg_req`` through a register reset is acknowledged
+after the reset ends.
 Reads of unmapped addresses return zero and writes to them are ignored.
 A write takes effect at the clock edge at which ``reg_ack`` rises, and a read
 returns the values that the registers hold just before that edge.
@@ -762,7 +781,9 @@ register's fields.
 
 MODE_STATUS is STATUS bits 2 and 1. It matches MODE when both bits equal
 MODE bit 0. The counters are 32 bits wide, count from zero after a register
-reset and wrap. They may lag the events by a few reg cycles. LINES_IN counts
+reset and wrap. A read of LINES_IN or SNOOPS includes every event that
+happened at least eight reg cycles before ``reg_ack`` rises. An ERROR bit that
+an io or mesh event sets reads 1 at most ten reg cycles after the event. LINES_IN counts
 every write line made visible, a write with no byte enable included.
 POISONED counts the completion beats that leave with ``ep`` set, each in the
 io cycle in which ``io_out_valid`` and ``io_out_ready`` are both 1. A read of
@@ -806,15 +827,19 @@ Software changes the mode as follows.
    every outstanding fabric request, writes back every owned line and drains
    both crossing buffers. Completions keep leaving on ``io_out`` and snoops are
    answered throughout.
-2. Poll STATUS until QUIESCED is 1. QUIESCED is 1 only while, in addition,
-   the snoop pipeline is idle, every credit count is back at its depth, no
-   mesh output is valid and each crossing buffer is empty as seen by its
-   writer.
+2. Poll STATUS until QUIESCED is 1. QUIESCED is 1 only while CTRL.QUIESCE is
+   1 and, in addition, the snoop pipeline is idle, every credit count is back
+   at its depth, no mesh output is valid and each crossing buffer is empty as
+   seen by its writer. When QUIESCED is 1, at most one completion beat may
+   still wait on ``io_out``.
 3. Write MODE. The write is taken only while QUIESCED is 1. Otherwise it is
    ignored and ERROR.MODE_IGNORED is set. The switches start to change source
    at once. The mesh clock stops for several cycles of the mesh stop while the
    mesh switch changes source.
-4. Poll STATUS until MODE_STATUS matches MODE.
+4. Poll STATUS until MODE_STATUS matches MODE. The io clock changes source in
+   this time, so between the MODE write and the MODE_STATUS match the
+   controller holds ``io_in_valid`` and ``io_out_ready`` at 0, as the mesh
+   stop holds its channels silent.
 5. Write CTRL.QUIESCE = 0.
 
 The clock switches take their select from the MODE register and nothing else.
@@ -825,15 +850,37 @@ Resets
 ------
 
 The three resets are asynchronous, active low and independent. Inside, each
-is synchronized to its domain in both directions: the domain enters reset two
-cycles of its clock after the port falls and leaves it two or more cycles after
-the port rises. A domain in reset takes nothing at its ports: ``io_in_ready``
-is 0 during an io reset, no credit is returned during a mesh reset and
-``reg_ack`` is 0 during a register reset. The clock switches keep running
-through every reset. After power-up all three resets must be asserted together
-for at least 8 cycles of each selected clock, and the switches then select
-FULL. After a mesh reset every mesh output reads 0 until its channel sends
-its first message.
+is synchronized to its domain in both directions. The domain enters reset at
+the second edge of its clock after the port falls, even when the pulse is
+shorter than one clock cycle, because the reset synchronizer clears its first
+two flops at once. It leaves reset at the fourth edge after the port rises. A
+domain in reset takes nothing at its ports, and its outputs read as follows,
+with edges counted on the clock of the port's domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - reset
+     - 0 from
+     - 0 at least until
+   * - ``io_in_ready``, ``io_out_valid``
+     - ``rst_io_n``
+     - the second edge after the port falls
+     - the fourth edge after the port rises
+   * - ``reg_ack``
+     - ``rst_reg_n``
+     - the third edge after the port falls
+     - the fourth edge after the port rises
+   * - every ``mesh_*_credit`` output and every ``mesh_*_valid`` output
+     - ``rst_mesh_n``
+     - the third edge after the port falls
+     - the fourth edge after the port rises
+
+The clock switches keep running through every reset. After power-up all three
+resets must be asserted together for at least 8 cycles of each selected clock,
+and the switches then select FULL. After a mesh reset every mesh output reads
+0 until its channel sends its first message.
 
 .. list-table::
    :header-rows: 1
@@ -841,15 +888,13 @@ its first message.
    * - reset alone
      - outcome
    * - rst_io_n
-     - Writes already accepted are completed with their own data. Reads accepted before the reset, whether waiting or in flight, get no completion, and completions queued for the controller are dropped. ``io_in_ready`` and ``io_out_valid`` stay 0 until the mesh side has marked those reads and the io side has dropped the completions queued for them. With N beats queued and no read still in flight on the fabric, they reopen at most N + 64 io cycles after the reset ends. ERROR.IO_RESET is set if the IOC was not quiesced.
+     - Writes already accepted are completed with their own data. Reads accepted before the reset, whether waiting or in flight, get no completion, and completions queued for the controller are dropped. A read that had started to issue before the reset may still send its RdCur, and its data is dropped. ``io_in_ready`` and ``io_out_valid`` stay 0 until the mesh side has marked those reads and the io side has dropped the completions queued for them. With N beats queued and no read still in flight on the fabric, they reopen at most N + 64 io cycles after the reset ends. ERROR.IO_RESET is set if the IOC was not quiesced.
    * - rst_mesh_n
      - The tracker, the owned lines, the credit counts and both crossing buffers are cleared. Accepted writes and reads that had not completed are lost. The mesh stop's channel ends are reset with it, messages sent by either side from the cycle in which the port falls are lost, and the home takes every grant held by the IOC as given up without data. ``io_in_ready`` and ``io_out_valid`` stay 0 until both the mesh domain and the buffers' io sides are out of reset. ERROR.MESH_RESET is set if the IOC was not quiesced.
    * - rst_reg_n
      - CTRL, ERROR and the counters are cleared. MODE keeps its value, so no switch moves.
 
-Each reset is taken at the second clock edge after its port falls, even
-when the pulse is shorter than one clock cycle, because the reset
-synchronizer clears its first two flops at once. When ``rst_io_n`` and ``rst_mesh_n`` overlap, each has the outcome
+When ``rst_io_n`` and ``rst_mesh_n`` overlap, each has the outcome
 of its own row: accepted reads that had not completed get no completion,
 accepted writes that had not become visible are lost, and ERROR.IO_RESET and
 ERROR.MESH_RESET are set if the IOC was not quiesced. ``io_in_ready`` and
@@ -903,7 +948,7 @@ Requests that meet
    * - two reads of one line
      - both return the current data; the second waits at the issue pointer while the first's RdCur is in flight
    * - request to a line whose low 12 line-address bits match an entry for another line (alias)
-     - the owner's line is written back first; the request then proceeds
+     - the owner's line is written back, or taken by a snoop, first, and the request may leave before that snoop's RspFwd and SnpData
    * - snoop against a merge in flight to that line
      - the snoop's SnpData holds the merge
    * - snoop against a granted, uncommitted write
