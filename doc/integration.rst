@@ -292,8 +292,12 @@ on their ports, and the die top must create the same clocks with the same
 names.
 
 The mesh clocks and the io clocks are asynchronous to each other, and
-``clk_reg`` is asynchronous to both. The two mesh clocks are never live at
-one switch together, nor are the two io clocks.
+``clk_reg`` is asynchronous to both. The two mesh clocks never reach the
+mesh switch's output together, and neither do the two io clocks at the io
+switch. Both sources of a switch must run from the MODE write until
+MODE_STATUS matches MODE, because the switch turns the old source off on that
+source's clock and the new one on with the new clock. At other times you may
+stop the source that a switch does not select.
 
 Rules for the mesh stop
 -----------------------
@@ -768,12 +772,14 @@ The interface document gives the sequences in full. In short:
   ``rst_io_n`` and ``rst_reg_n`` together for at least 8 cycles of each
   selected clock, with the clocks running. This is the only event that
   resets the clock switches, which then select FULL. Each domain leaves reset
-  two or more cycles of its clock after its port rises.
+  at the fourth edge of its clock after its port rises.
 - Mode change ("Quiesce and mode change" in the interface specification): write
   CTRL.QUIESCE = 1, poll STATUS until QUIESCED is 1, write MODE, poll STATUS
   until MODE_STATUS matches MODE, then write CTRL.QUIESCE = 0. The mesh clock
   stops for several cycles of the mesh stop while the mesh switch changes
-  source, and the mesh stop must send nothing until MODE_STATUS matches.
+  source. Until MODE_STATUS matches, the mesh stop must send nothing, and the
+  controller must hold ``io_in_valid`` and ``io_out_ready`` at 0 because the
+  io clock changes source too.
 - Scan ("Clocks, modes and domains" in the interface specification, "Scan"
   and "Clock switch" in the specification): tie ``scan_mode`` to 0 in
   mission use. At 1 it switches every domain to ``tclk``, and ``scan_en`` at 1
