@@ -84,6 +84,10 @@ foreach port $clock_ports {
 # 60 ps limit.
 if {[info exists clock_port_repeater]} {
     foreach wire $port_wires {
+        # Keep the test clock's wires whole, because they feed only the
+        # switches' NAND gates and a repeater took SHIFT's mesh insertion
+        # delay past 350 ps
+        if {[string match tclk_* [$wire getName]]} continue
         set driver [[$wire getFirstOutput] getInst]
         set sum_x 0
         set sum_y 0

@@ -9,6 +9,10 @@ source flow/settings_compact_route.tcl
 # Each clock port wire gets a second strong buffer halfway to its switch, to
 # keep the switch flops' clock slew at TT under 60 ps at 1 GHz
 set clock_port_repeater BUFx16f_ASAP7_75t_L
+# The leaves aim at 30 ps of slew, under the default 37.5 ps, so that more
+# and nearer leaf buffers keep the mesh tree's insertion delay in HALF at SS
+# under the 350 ps limit
+set clock_max_slew 30                ;# ps
 
 # Timing repair after the tree
 set cts_setup_margin 20
