@@ -20,6 +20,11 @@ const
   PLANNED_PARK : false;
   NO_ID_COMPARE : false;
   SNOOP_BEFORE_LATE_RESPONSE : false;
+  HELD_SNOOP_GIVES_UP : false;
+
+-- The oldest write loses at most this many grants to snoops
+const
+  GIVE_UP_LIMIT : 1;
 
 -- Cleared for mutation runs, where a cover can become unreachable
 const
@@ -110,6 +115,8 @@ var
   -- reference values
   latest : array [Line] of LineData;
   cpuSeen : 0..SLOT_COUNT;
+  giveUps : array [Slot] of 0..GIVE_UP_LIMIT + 1;
+  heldForward : boolean;
 
 -- Channels
 
@@ -245,6 +252,28 @@ procedure GiveUpEntry(line : Line);
 begin
   undefine entries[line];
   entries[line].phase := GivenUp;
+end;
+
+-- The write that commits next on a line, if every earlier write has
+function OldestOn(line : Line; var s : Slot) : boolean;
+begin
+  for j : Slot do
+    if j < issuePointer & slots[j].phase = Joined & slots[j].line = line then
+      s := j;
+      return EarlierDone(j);
+    end;
+  end;
+  return false;
+end;
+
+-- A snoop takes the line from its writes, which ask for ownership again
+procedure SnoopGiveUp(line : Line);
+var s : Slot;
+begin
+  if OldestOn(line, s) & giveUps[s] <= GIVE_UP_LIMIT then
+    giveUps[s] := giveUps[s] + 1;
+  end;
+  GiveUpEntry(line);
 end;
 
 -- Reference checks
@@ -401,6 +430,11 @@ begin
     undefine idLine[w];
   end;
 
+  for s : Slot do
+    giveUps[s] := 0;
+  end;
+  heldForward := false;
+
   cpuIssued := 0;
   cpuBusy := false;
   cpuAccepted := false;
@@ -472,6 +506,43 @@ end;
 
 -- Commit pointer
 
+procedure CommitSlot(s : Slot);
+var line : Line; data : LineData;
+begin
+  line := slots[s].line;
+  switch entries[line].phase
+  case GivenUp:
+    -- Ask again for ownership that a snoop took
+    entries[line].phase := OwnSent;
+    entries[line].fullRequest := slots[s].op = FullWrite;
+    entries[line].parked := false;
+    if slots[s].op = FullWrite then
+      SendRequest(InvOwn, line);
+    else
+      SendRequest(RdOwn, line);
+    end;
+  case Granted:
+    assert slots[s].op = FullWrite "partial write on a grant without data";
+    data[0] := WriteValue(s);
+    data[1] := WriteValue(s);
+    SendData(WDAT, WbData, line, entries[line].id, data);
+    latest[line] := data;
+    slots[s].phase := Done;
+    if JoinedOn(line) then
+      GiveUpEntry(line);
+    else
+      ClearEntry(line);
+    end;
+  case Filled, Owned:
+    ApplyWrite(s, entries[line].data);
+    entries[line].phase := Owned;
+    latest[line] := entries[line].data;
+    slots[s].phase := Done;
+  else
+    error "commit without a grant";
+  endswitch;
+end;
+
 ruleset s : Slot do
   rule "commit DMA write"
     s < issuePointer
@@ -482,38 +553,8 @@ ruleset s : Slot do
        | entries[slots[s].line].phase = Owned
        | entries[slots[s].line].phase = GivenUp)
   ==>
-  var line : Line; data : LineData;
   begin
-    line := slots[s].line;
-    switch entries[line].phase
-    case GivenUp:
-      -- Ask again for ownership that a snoop took
-      entries[line].phase := OwnSent;
-      entries[line].fullRequest := slots[s].op = FullWrite;
-      entries[line].parked := false;
-      if slots[s].op = FullWrite then
-        SendRequest(InvOwn, line);
-      else
-        SendRequest(RdOwn, line);
-      end;
-    case Granted:
-      assert slots[s].op = FullWrite "partial write on a grant without data";
-      data[0] := WriteValue(s);
-      data[1] := WriteValue(s);
-      SendData(WDAT, WbData, line, entries[line].id, data);
-      latest[line] := data;
-      slots[s].phase := Done;
-      if JoinedOn(line) then
-        GiveUpEntry(line);
-      else
-        ClearEntry(line);
-      end;
-    case Filled, Owned:
-      ApplyWrite(s, entries[line].data);
-      entries[line].phase := Owned;
-      latest[line] := entries[line].data;
-      slots[s].phase := Done;
-    endswitch;
+    CommitSlot(s);
   end;
 end;
 
@@ -531,20 +572,50 @@ end;
 
 -- IOC receives grants and data
 
--- A snoop parked on a request in flight is answered when the grant comes.
--- It gives the grant up only when it names that grant's write id, because
--- a snoop for an earlier, already written back grant can still be parked.
+-- A grant for the oldest write commits that write in the same step, as
+-- the RTL merges RdOwn data at the commit head and sends a full-line
+-- write's WbData from the grant. A snoop parked on a request in flight is
+-- answered when the grant comes. Its id names the grant that it recalls.
+-- When that is this grant and the write is the oldest, the write first
+-- becomes the owned line and the snoop takes it with RspFwd. Otherwise an
+-- equal id gives the grant up, and any other id is a recall of a grant
+-- already written back and is answered RspI.
 procedure GrantArrives(line : Line);
+var s : Slot; oldest : boolean; same : boolean;
 begin
+  oldest := OldestOn(line, s);
   if entries[line].parked then
-    if PLANNED_PARK | NO_ID_COMPARE | entries[line].parkedId = entries[line].id then
+    same := entries[line].parkedId = entries[line].id;
+    if oldest & same & !PLANNED_PARK & !HELD_SNOOP_GIVES_UP then
+      if entries[line].phase = Granted then
+        assert slots[s].op = FullWrite "partial write on a grant without data";
+        undefine entries[line].data;
+      end;
+      ApplyWrite(s, entries[line].data);
+      entries[line].phase := Owned;
+      latest[line] := entries[line].data;
+      slots[s].phase := Done;
+      SendResponse(RspFwd, entries[line].parkedId);
+      SendData(WDAT, SnpData, line, entries[line].parkedId, entries[line].data);
+      heldForward := true;
+      if JoinedOn(line) then
+        GiveUpEntry(line);
+      else
+        ClearEntry(line);
+      end;
+      return;
+    elsif PLANNED_PARK | NO_ID_COMPARE | same then
       SendResponse(RspIGiveUp, entries[line].parkedId);
-      GiveUpEntry(line);
+      SnoopGiveUp(line);
+      return;
     else
       SendResponse(RspI, entries[line].parkedId);
       entries[line].parked := false;
       undefine entries[line].parkedId;
     end;
+  end;
+  if oldest then
+    CommitSlot(s);
   end;
 end;
 
@@ -615,7 +686,7 @@ ruleset i : Index do
     case Granted, Filled:
       if current then
         SendResponse(RspIGiveUp, message.id);
-        GiveUpEntry(line);
+        SnoopGiveUp(line);
       else
         SendResponse(RspI, message.id);
       end;
@@ -624,7 +695,7 @@ ruleset i : Index do
         SendResponse(RspFwd, message.id);
         SendData(WDAT, SnpData, line, message.id, entries[line].data);
         if JoinedOn(line) then
-          GiveUpEntry(line);
+          SnoopGiveUp(line);
         else
           ClearEntry(line);
         end;
@@ -799,6 +870,9 @@ invariant "joined write has an entry"
       -> (entries[slots[s].line].phase != Invalid & entries[slots[s].line].phase != ReadSent)
   end;
 
+invariant "oldest write loses a bounded number of grants"
+  forall s : Slot do giveUps[s] <= GIVE_UP_LIMIT end;
+
 liveness "every access completes"
   AllComplete();
 
@@ -840,6 +914,9 @@ cover "RspFwd with snoop data"
 
 cover "RspIGiveUp"
   !CHECK_CASES | InFlight(RSP, RspIGiveUp);
+
+cover "held snoop takes the oldest write with RspFwd"
+  !CHECK_CASES | heldForward;
 
 cover "home waits for WbData after RspI"
   !CHECK_CASES

@@ -5,6 +5,7 @@ MODEL_BUILD := build/model
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
+MODEL_THREADS ?=
 
 # The message model ends in a state with nothing left to do, so only a
 # state without any enabled rule counts as a deadlock. The pipeline model
@@ -21,7 +22,7 @@ model: $(MODEL_BUILD)/messages.log $(MODEL_BUILD)/pipeline.log
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 	@mkdir -p $(@D)
 	@echo "model: generating $@"
-	$(RUMUR) --quiet $(MODEL_CHECK_$*) --output $@ $<
+	$(RUMUR) --quiet $(if $(MODEL_THREADS),--threads $(MODEL_THREADS)) $(MODEL_CHECK_$*) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	@echo "model: compiling $@"
@@ -69,6 +70,7 @@ $(eval $(call model_mutant,messages,EARLY_COMMIT,CPU saw a later DMA write but t
 $(eval $(call model_mutant,messages,PLANNED_PARK,deadlock))
 $(eval $(call model_mutant,messages,NO_ID_COMPARE,late response other than RspI))
 $(eval $(call model_mutant,messages,SNOOP_BEFORE_LATE_RESPONSE,second snoop parked on one entry))
+$(eval $(call model_mutant,messages,HELD_SNOOP_GIVES_UP,oldest write loses a bounded number of grants))
 $(eval $(call model_mutant,pipeline,NO_SNOOP_PRIORITY,R2: snoop stalled behind a merge write))
 $(eval $(call model_mutant,pipeline,NO_OUTPUT_RESERVE,R2: snoop data later than six cycles))
 $(eval $(call model_mutant,pipeline,NO_STAGE_FOUR_BYPASS,R1: snoop data lost a written byte))
@@ -77,5 +79,6 @@ $(eval $(call model_mutant,pipeline,WRITEBACK_AFTER_MATCH,R1: line left twice))
 $(eval $(call model_mutant,pipeline,HIT_FROM_TAG_ONLY,snoop hit a line that is not held))
 $(eval $(call model_mutant,pipeline,NO_TAG_BUFFER_CHECK,R4: snoop compared a stale tag))
 $(eval $(call model_mutant,pipeline,NO_OWNED_LINE_WRITEBACK,R3: every request leaves the tracker input))
+$(eval $(call model_mutant,pipeline,NO_HELD_SNOOP_RETURN,R5: every held snoop is answered))
 
 model-mutants: $(MODEL_MUTANT_LOGS)

@@ -17,6 +17,7 @@ const
   NO_TAG_BUFFER_CHECK : false;
   NO_OWNED_LINE_WRITEBACK : false;
   HIT_FROM_TAG_ONLY : false;
+  NO_HELD_SNOOP_RETURN : false;
 
 -- Cleared for mutation runs, where a cover can become unreachable and the
 -- verifier would then stop before its liveness pass
@@ -40,6 +41,7 @@ type
     address : Address;
     leaving : boolean;
     parked : boolean;
+    returning : boolean;
     chunk : Chunk;
     value : Value;
   end;
@@ -190,6 +192,26 @@ begin
   return false;
 end;
 
+function HeldReturning(b : Ioc; var e : Entry) : boolean;
+begin
+  if NO_HELD_SNOOP_RETURN then
+    return false;
+  end;
+  for i : Entry do
+    if b.entries[i].phase != Free & b.entries[i].parked & b.entries[i].returning then
+      e := i;
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- A line whose held snoop is on its way back is not written back
+function Parked(b : Ioc; e : Entry) : boolean;
+begin
+  return b.entries[e].phase != Free & b.entries[e].parked;
+end;
+
 function TagSeen(b : Ioc; e : Entry; stored : UpperTag) : UpperTag;
 begin
   if !NO_TAG_BUFFER_CHECK & b.tagBuffer.valid & b.tagBuffer.index = e then
@@ -297,13 +319,21 @@ begin
     ioc.snoop[3].dataRead := b.lineStore[b.snoop[2].index];
   end;
 
-  -- Stage two matches partial tags in flops
+  -- Stage two matches partial tags in flops. When stage one is empty, a
+  -- parked snoop whose grant has come takes the slot with its index.
   ioc.snoop[2] := b.snoop[1];
   if b.snoop[1].valid then
     ioc.snoop[2].matched := MatchEntry(b, b.snoop[1].address, e);
     if ioc.snoop[2].matched then
       ioc.snoop[2].index := e;
     end;
+  elsif HeldReturning(b, e) then
+    ioc.snoop[2].valid := true;
+    ioc.snoop[2].address := b.entries[e].address;
+    ioc.snoop[2].matched := true;
+    ioc.snoop[2].index := e;
+    ioc.entries[e].parked := false;
+    ioc.entries[e].returning := false;
   end;
 
   -- Stage one registers the snoop
@@ -391,7 +421,7 @@ begin
             ioc.request.valid := false;
           end;
         elsif !NO_OWNED_LINE_WRITEBACK
-              & b.entries[e].phase = Owned & !b.entries[e].leaving
+              & b.entries[e].phase = Owned & !b.entries[e].leaving & !Parked(b, e)
               & !WritesInFlight(b, e) & !b.writebackHold.valid then
           -- Evict the owner for the alias at once
           ioc.writebackHold.valid := true;
@@ -406,6 +436,7 @@ begin
           ioc.entries[i].address := b.request.address;
           ioc.entries[i].leaving := false;
           ioc.entries[i].parked := false;
+          ioc.entries[i].returning := false;
           ioc.entries[i].chunk := b.request.chunk;
           ioc.entries[i].value := b.request.value;
           ioc.tagBuffer.valid := true;
@@ -475,8 +506,7 @@ begin
   return snoopsSent < SNOOP_LIMIT
        & forall s : Stage do !ioc.snoop[s].valid | ioc.snoop[s].address != snoopIn end
        & forall e : Entry do
-           !(ioc.entries[e].phase = Pending & ioc.entries[e].parked
-             & ioc.entries[e].address = snoopIn)
+           !(Parked(ioc, e) & ioc.entries[e].address = snoopIn)
          end;
 end;
 
@@ -531,26 +561,23 @@ ruleset snoopIn : 0..ADDRESS_COUNT do
       end;
       Clock(snoopIn);
       if ioc.entries[e].phase = Pending then
-        if ioc.entries[e].parked then
-          -- the parked snoop takes the grant back and the write asks again
-          ClearEntry(ioc.entries[e]);
-        else
-          data := Apply(data, ioc.entries[e].chunk, ioc.entries[e].value);
-          ioc.entries[e].phase := Owned;
-          undefine ioc.entries[e].chunk;
-          undefine ioc.entries[e].value;
-          ioc.fillHold.valid := true;
-          ioc.fillHold.index := e;
-          ioc.fillHold.data := data;
-          reference[e] := data;
-        end;
+        -- a parked snoop goes round again and takes the merged line
+        ioc.entries[e].returning := ioc.entries[e].parked;
+        data := Apply(data, ioc.entries[e].chunk, ioc.entries[e].value);
+        ioc.entries[e].phase := Owned;
+        undefine ioc.entries[e].chunk;
+        undefine ioc.entries[e].value;
+        ioc.fillHold.valid := true;
+        ioc.fillHold.index := e;
+        ioc.fillHold.data := data;
+        reference[e] := data;
       end;
     end;
 
     rule "clock with idle writeback"
       SnoopAllowed(snoopIn)
       & !NO_OWNED_LINE_WRITEBACK
-      & ioc.entries[e].phase = Owned & !ioc.entries[e].leaving
+      & ioc.entries[e].phase = Owned & !ioc.entries[e].leaving & !Parked(ioc, e)
       & !WritesInFlight(ioc, e) & !ioc.writebackHold.valid
     ==>
     begin
@@ -558,7 +585,7 @@ ruleset snoopIn : 0..ADDRESS_COUNT do
         snoopsSent := snoopsSent + 1;
       end;
       Clock(snoopIn);
-      if ioc.entries[e].phase = Owned & !ioc.entries[e].leaving
+      if ioc.entries[e].phase = Owned & !ioc.entries[e].leaving & !Parked(ioc, e)
          & !WritesInFlight(ioc, e) & !ioc.writebackHold.valid then
         ioc.writebackHold.valid := true;
         ioc.writebackHold.index := e;
@@ -649,3 +676,12 @@ cover "alias waits for writeback"
 cover "snoop data and writeback data meet at the output"
   !CHECK_CASES
   | ioc.snoop[6].valid & ioc.snoop[6].hit & ioc.writebackOut;
+
+cover "held snoop goes round again after its fill"
+  !CHECK_CASES
+  | exists e : Entry do
+      ioc.entries[e].phase = Owned & ioc.entries[e].parked & ioc.entries[e].returning
+    end;
+
+liveness "R5: every held snoop is answered"
+  forall e : Entry do !Parked(ioc, e) end;
