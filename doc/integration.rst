@@ -771,8 +771,10 @@ The interface document gives the sequences in full. In short:
 - Power-up ("Resets" in the interface specification): assert ``rst_mesh_n``,
   ``rst_io_n`` and ``rst_reg_n`` together for at least 8 cycles of each
   selected clock, with the clocks running. This is the only event that
-  resets the clock switches, which then select FULL. Each domain leaves reset
-  at the fourth edge of its clock after its port rises.
+  resets the clock switches, which then select FULL. The io and register
+  domains leave reset at the fourth edge of their clocks after their ports
+  rise, and the mesh domain up to four io cycles and five mesh cycles after
+  ``rst_mesh_n`` rises.
 - Mode change ("Quiesce and mode change" in the interface specification): write
   CTRL.QUIESCE = 1, poll STATUS until QUIESCED is 1, write MODE, poll STATUS
   until MODE_STATUS matches MODE, then write CTRL.QUIESCE = 0. The mesh clock

@@ -666,11 +666,38 @@ the grant that it holds for the line.
    * - granted, write not yet visible, same write id
      - RspIGiveUp; the write asks for ownership again
    * - ownership requested, grant not yet arrived
-     - held until the grant arrives, then RspIGiveUp if the grant has the snoop's write id and RspI otherwise
+     - held until the grant arrives, then answered as in the next table
+
+A held snoop is answered when its grant arrives, as follows. The oldest
+write that has not become visible uses its grant before the snoop takes
+the line. A write therefore loses at most one grant once every earlier write
+is visible, provided that the IOC holds more than four ``wdat`` credits when a
+full-line write's grant arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grant that arrives
+     - the write
+     - response
+   * - the snoop's write id, for the oldest write that has not become visible, RdOwn data
+     - merged into the data, which the snoop takes, and visible
+     - RspFwd, then SnpData with the merged data and poison
+   * - the snoop's write id, for the oldest write that has not become visible, GntE
+     - sends WbData with the grant, and the snoop finds no entry; if WbData cannot leave at once, the snoop takes the write's data
+     - RspI, or RspFwd and SnpData
+   * - the snoop's write id, for a later write
+     - given up, and asks for ownership again
+     - RspIGiveUp
+   * - another write id
+     - takes the grant as usual
+     - RspI
 
 A snoop that hits an owned line has its SnpData valid on ``mesh_wdat`` at
 most six mesh cycles after the cycle in which the snoop was valid on
-``mesh_snp``, whatever other traffic is waiting. A snoop that
+``mesh_snp``, whatever other traffic is waiting. For a held snoop that takes
+its grant's line, the six cycles count from the cycle in which the grant was
+valid on ``mesh_cmp`` or ``mesh_rdat``. A snoop that
 has to wait for a grant is held in the tracker entry and never delays another
 snoop. RspFwd and its SnpData carry the same write id. Because the channels are
 unordered, SnpData may leave before or after its RspFwd. A
@@ -783,7 +810,9 @@ MODE_STATUS is STATUS bits 2 and 1. It matches MODE when both bits equal
 MODE bit 0. The counters are 32 bits wide, count from zero after a register
 reset and wrap. A read of LINES_IN or SNOOPS includes every event that
 happened at least eight reg cycles before ``reg_ack`` rises. An ERROR bit that
-an io or mesh event sets reads 1 at most ten reg cycles after the event. LINES_IN counts
+an io or mesh event sets reads 1 at most ten reg cycles after the event
+(twelve in SHIFT), also when the bit was cleared while the event was on its
+way. Every event is logged, however close it follows another. LINES_IN counts
 every write line made visible, a write with no byte enable included.
 POISONED counts the completion beats that leave with ``ep`` set, each in the
 io cycle in which ``io_out_valid`` and ``io_out_ready`` are both 1. A read of
@@ -810,10 +839,10 @@ reg cycles.
      - a request is dropped (reserved kind, bad length)
    * - 3
      - MESH_RESET
-     - ``rst_mesh_n`` was asserted while QUIESCED was 0
+     - ``rst_mesh_n`` was asserted while QUIESCED was 0, however short the pulse
    * - 4
      - IO_RESET
-     - ``rst_io_n`` was asserted while QUIESCED was 0
+     - ``rst_io_n`` was asserted while QUIESCED was 0, however short the pulse
    * - 5
      - POISON_SENT
      - a completion beat leaves with ``ep`` set; the bit is set in the reg cycle in which POISONED first counts the beat
@@ -853,9 +882,14 @@ The three resets are asynchronous, active low and independent. Inside, each
 is synchronized to its domain in both directions. The domain enters reset at
 the second edge of its clock after the port falls, even when the pulse is
 shorter than one clock cycle, because the reset synchronizer clears its first
-two flops at once. It leaves reset at the fourth edge after the port rises. A
-domain in reset takes nothing at its ports, and its outputs read as follows,
-with edges counted on the clock of the port's domain.
+two flops at once. The io and register domains leave reset at the fourth
+edge after the port rises. The mesh domain and the io side of the crossing
+buffers each wait, in addition, until the other has cleared its buffer
+pointers after ``rst_mesh_n`` rose, so the mesh domain leaves reset at the
+earliest at the fourth mesh edge and at the latest four io cycles and five
+mesh cycles after the port rises. A domain in reset takes nothing at its
+ports, and its outputs read as follows, with edges counted on the clock of
+the port's domain.
 
 .. list-table::
    :header-rows: 1

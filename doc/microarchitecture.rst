@@ -48,7 +48,8 @@ same order, later. A slot is freed only when the commit port takes it.
 register, so that the take that goes back to the buffer is a register output.
 The header is decoded as it is taken. A request of a reserved kind, a read of
 length 0 and a read that crosses a 4 KB boundary become a token that only
-frees the slot, and ``bad_request_toggle`` changes. A write leaves as one line
+frees the slot, and the drop is sent to the register file as an error
+event (below, "Quiesce and resets"). A write leaves as one line
 request. The issue side cannot see the byte enables, so the top level writes
 their AND into bit 126 of the buffered header, and this bit selects between
 a full-line and a partial write.
@@ -311,17 +312,40 @@ entry with a parked snoop, ``u_snoop`` compares the grant's write id with the
 parked snoop's id in the same cycle.
 
 +------------------+------------------------------------+--------------------------+
-| grant's write id | entry                              | parked snoop answered    |
+| grant            | entry                              | parked snoop answered    |
 +==================+====================================+==========================+
-| same as the      | gives the grant up (RdOwn data is  | RspIGiveUp               |
-| snoop's          | dropped), REQUEST with need        |                          |
-|                  | request                            |                          |
+| RdOwn data with  | the write is merged into the data, | RspFwd and SnpData       |
+| the snoop's id,  | which goes to the snoop, and       |                          |
+| write at the     | committed; freed, or REQUEST with  |                          |
+| commit head      | need request when a write is       |                          |
+|                  | pending                            |                          |
 +------------------+------------------------------------+--------------------------+
-| another          | takes the grant as usual (GRANTED, | RspI                     |
+| GntE with the    | WbData leaves with the grant and   | RspI                     |
+| snoop's id,      | the entry is freed                 |                          |
+| write at the     |                                    |                          |
+| commit head      |                                    |                          |
++------------------+------------------------------------+--------------------------+
+| GntE as above,   | the write's data goes to the snoop | RspFwd and SnpData       |
+| WbData cannot    | and the write is committed         |                          |
+| leave            |                                    |                          |
++------------------+------------------------------------+--------------------------+
+| the snoop's id,  | gives the grant up (RdOwn data is  | RspIGiveUp               |
+| a later write    | dropped without the fill port),    |                          |
+|                  | REQUEST with need request          |                          |
++------------------+------------------------------------+--------------------------+
+| another write id | takes the grant as usual (GRANTED, | RspI                     |
 |                  | or OWNED when the fill merges)     |                          |
 +------------------+------------------------------------+--------------------------+
 
-The response of a parked snoop is queued in a cycle in which stage 4 has
+A parked snoop that takes its grant's data does so at its verdict in stage
+three, or from its place in the first cycle in which stage three is empty.
+No other parked snoop goes round again while it waits, and every snoop in
+the pipeline holds one of the four snoop credits, so it waits at most three
+cycles and its SnpData leaves within six cycles of the grant. Every other
+parked snoop goes round stages three and four again once its grant has been
+taken and is answered from the state that the grant has left. The entry of
+such a snoop starts no merge and no writeback until the verdict. The
+response of a parked snoop is queued in a cycle in which stage 4 has
 none. An entry that needs a request reads its upper tag from the macro and
 sends RdOwn or InvOwn ahead of any new allocation.
 
@@ -379,13 +403,18 @@ Owned lines
 Owned lines are kept in a list in the order in which they became owned, with
 an idle age for each. A removed line leaves a hole that is squeezed out one a
 cycle, so the head is the line owned longest whenever it is valid. The age
-steps every 128 mesh cycles and is cleared by a merge, so a line is written
-back between 512 and 640 cycles after its last write. A writeback is chosen in
-this order and registered before it starts: the alias that the issue stage
-waits for, the head of the list when more than 16 lines are owned or QUIESCE
-is set, then the first idle line. It starts only on an OWNED entry with no
-write pending and no snoop. The list has room for 20 lines, and the commit of
-a first partial write into a new line waits while it is full.
+steps every 32 mesh cycles, is cleared when a merge starts and again when a
+write commits into the line, and the line is taken at age 17. Its WbData
+then leaves 519 to 550 cycles after the last commit, and within 607 with
+19 writebacks ahead of it. A writeback is chosen in this order and
+registered before it starts: the alias that the issue stage waits for, the
+oldest listed line with no write pending when more than 16 lines are owned
+or QUIESCE is set, then the first idle line. It starts only on an OWNED
+entry with no write pending and no snoop. The list has room for 20 lines,
+and the commit of a first partial write into a new line waits while it is
+full. A full list in which every line has a write pending has its head
+written back all the same, and the head's writes ask for ownership again, so
+that a commit waiting for room never waits on a write behind it.
 
 Quiesce and resets
 ------------------
@@ -412,7 +441,24 @@ which nothing is taken or reserved:
 
 ``hs_ack`` rises in the next cycle and falls when ``hs_req`` has fallen. A
 switch pending in the register domain is synchronized, and any fabric input
-valid or credit while it is 1 changes ``switch_traffic_toggle``.
+valid or credit while it is 1 is an event for ERROR.SWITCH_TRAFFIC.
+
+Each error event (a drop in ``u_req_dec``, switch traffic in ``u_fab_rx``,
+and the entry into a mesh or io reset in the top level) is sent to the
+register file as one change of a toggle (``bad_request_toggle``,
+``switch_traffic_toggle``, ``mesh_reset_toggle``, ``io_reset_toggle``). The
+register file returns the level that it has seen (``u_regs.*_seen``) through
+a two-flop synchronizer, and the toggle changes again only when that level
+has come back. Events in between are held in one pending flop and sent as
+the next change. The senders are reset at power-on only, so a mesh reset
+neither sends a false event nor loses one in flight, and a reset sender
+runs through the reset that it reports. The entry into a reset is taken on
+the domain's own clock, so a pulse of any width is seen. The register file
+takes a reset as quiesced when QUIESCED was 1 one or two reg cycles earlier.
+
+At a mesh reset each side of a crossing buffer stays in reset until the
+other side has cleared its pointers (``u_mesh_mark``, ``u_buf_mark``), so the
+unreset Gray chains never carry a pointer from before the reset.
 
 The LINES_IN count (``u_tracker.lines_in_gray_count``) and the SNOOPS count of
 responses sent (``u_fab_tx.snoop_gray_count``) are cleared only at power-on,

@@ -122,16 +122,33 @@ remove them. Each counterexample is kept in ``tests/cases``.
 - A writeback read, like a merge, does not start on an entry that a snoop in
   stage two or three has matched, or the line leaves twice.
 
+Two more rules keep every write making progress. The message model checks
+the first, and the pipeline model checks that every held snoop is answered
+under the second.
+
+- A snoop held for the grant of the oldest write that has not become visible
+  lets that write use the grant first and then takes the line, with RspFwd
+  and SnpData. A held snoop of a later write still gives its grant up.
+  Without this, a home that snoops every grant at once, with the snoop
+  ahead of the grant, can take a write's grant away at every try, and the
+  write never becomes visible. The message model bounds the grants that the
+  oldest write loses at one.
+- A line whose held snoop goes round the pipeline again is not written back
+  and takes no merge until that snoop's verdict, because the entry may hold a
+  grant whose data was dropped.
+
 The models also fixed these orders. At the line store: snoop read, merge
 write, fill write, merge read, writeback read. The pipeline model of
-``make model`` passes with this order in 1,356,719 states. At the tag macro:
+``make model`` passes with this order in 1,466,391 states. At the tag macro:
 snoop read, tag buffer write, request lookup. Stage four takes the newest
-copy of the line: the merge being registered, then the merge write register,
-then the fill holding register, then the line store output. A stage-four hit
+copy of the line: the merge being registered, then a fill being merged for
+the line, then the merge write register, then the line store output. A stage-four hit
 frees the entry, drops a merge that has not started (that write asks for
 ownership again) and cancels a pending writeback. A fill or grant that
-arrives for an entry with a held snoop gives the entry up when its write id
-equals the snoop's, and answers the snoop RspI otherwise. A request to a
+arrives for an entry with a held snoop of the same write id is used by the
+oldest write that has not become visible, and is given up by any later
+write. With another write id the entry takes it and the snoop is answered
+RspI. A request to a
 line waits at the issue pointer while a RdCur for the line is in flight.
 
 Throughput
@@ -266,7 +283,18 @@ the port falls and leaves it at the fourth edge after the port rises. Synchronou
 edge from reaching some flops of a pointer in one cycle and others in the
 next. The io side of both crossing buffers is reset by ``rst_mesh_n`` taken
 into the io clock, never by ``rst_io_n``, because a reset of one side must
-never move the other side's pointers. The outcome of each reset alone is
+never move the other side's pointers.
+
+The Gray pointer chains between the two sides of a crossing buffer carry no
+reset, so neither side may leave a mesh reset before the pointer that it
+samples has been cleared. Each side has a reset mark (``reset_mark``), a flop
+that the port clears at once and that is set at the side's first edge after
+the port rose, through a two-flop synchronizer, while the side is still in
+reset. Each side's reset synchronizer is held cleared until the other
+side's mark is set. However short the pulse and whatever the two clocks, the
+waiting side's chain has then sampled the cleared pointer at least three
+times before it leaves reset. The mesh domain therefore leaves a mesh reset
+up to four io cycles and five mesh cycles after the port rises. The outcome of each reset alone is
 given in the interface document.
 
 An io reset is reported to the mesh side by a four-phase handshake. The mesh

@@ -71,19 +71,25 @@ to = ["u_mesh_ckmux.*", "u_io_ckmux.*", "u_reg_ckmux.*"]
 reason = "the clock switches are cleared only while all three resets are low, as at power-on; each enable flop is released with its data input equal to its reset value, and the switch synchronisers resolve the rest"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_mesh_n"]
+to = ["u_mesh_mark.mark", "u_buf_mark.mark"]
+reason = "each reset mark is cleared by rst_mesh_n and released with its data input at its reset value, because the port's release reaches that input only through the two-flop synchroniser u_release of the same mark"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_mesh_n", "rst_io_n", "rst_reg_n"]
 reason = "each raw reset is asserted asynchronously and released through a reset synchroniser in each domain that it resets"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_mesh_rst.hold*", "u_io_rst.hold*"]
-reason = "the mesh and io reset levels are reported to the register domain through a two-flop synchroniser"
+from = ["u_mesh_mark.mark", "u_buf_mark.mark"]
+reason = "each side of the crossing buffers holds the other side's reset synchroniser (u_buf_rst, u_mesh_rst) cleared until it has reset its own pointers after rst_mesh_n rose; the mark reaches only the first two flops of that synchroniser, which release it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ib_xbuf.write_gray", "u_ib_xbuf.commit_gray", "u_ob_xbuf.publish_gray", "u_ob_xbuf.read_gray"]
-reason = "Gray-coded crossing buffer pointers, which change one bit per writer clock"
+reason = "Gray-coded crossing buffer pointers, which change one bit per writer clock; at a mesh reset each reader stays in reset until the writer's pointer is cleared, so the jump to zero is never used"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -97,8 +103,13 @@ reason = "quiesce, idle and reset handshake levels, each held until the other si
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fab_rx.switch_traffic_toggle", "u_req_dec.bad_request_toggle"]
-reason = "error events sent as toggles, so that each one changes a single level"
+from = ["u_fab_rx.switch_traffic_toggle", "u_req_dec.bad_request_toggle", "mesh_reset_toggle", "io_reset_toggle"]
+reason = "error events sent as toggles, so that each one changes a single level; a toggle changes again only after its level has come back through its acknowledge synchroniser, so the register clock samples every change"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.bad_request_seen", "u_regs.switch_traffic_seen", "u_regs.mesh_reset_seen", "u_regs.io_reset_seen"]
+reason = "acknowledge levels of the error event toggles, each the toggle level last seen by the register file, held until that toggle changes again"
 
 [[crossing]]
 scheme = "synchroniser"
