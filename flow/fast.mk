@@ -132,3 +132,20 @@ fast-checks: fast-handoff
 	    $(FAST_CHECK_ENV) $(MAKE) --no-print-directory $$check $(FAST_CHECK_VARS) || status=1; \
 	done; \
 	exit $$status
+
+# Release 3.0's RTL without the mends, with the mended testbench, so that
+# every new test can be seen to fail on the faults that it was written for
+FAST_UNMENDED_DIR := build/fast-unmended
+FAST_UNMENDED_PATCHES := $(filter-out speed/mend_rtl.patch,$(FAST_PATCHES))
+FAST_UNMENDED_DESIGN := $(FAST_UNMENDED_DIR)/design.json
+
+$(FAST_UNMENDED_DESIGN): $(FAST_DIR)/src.sha256
+	@rm -rf $(FAST_UNMENDED_DIR)/src && mkdir -p $(FAST_UNMENDED_DIR)/src
+	@tar cf - $(ECO_BASE) | tar xf - -C $(FAST_UNMENDED_DIR)/src
+	@for patch in $(FAST_UNMENDED_PATCHES); do \
+	    patch -p1 -s -d $(FAST_UNMENDED_DIR)/src < $$patch || { echo "fast-unmended: $$patch does not apply"; exit 1; }; \
+	done
+	@find $(FAST_UNMENDED_DIR)/src -name '*.orig' -delete
+	@python3 scripts/eco_design.py $(FAST_UNMENDED_DIR)/src/design.json $(FAST_UNMENDED_DIR)/src $@.copy
+	@python3 scripts/fast_design.py $@.copy $@ && rm $@.copy
+	@echo "fast-unmended: copy without speed/mend_rtl.patch in $(FAST_UNMENDED_DIR)/src"
