@@ -43,3 +43,47 @@ fast-xcheck: $(FAST_DESIGN)
 fast-xcheck-netlist: $(FAST_FINAL).v $(CELL_MODELS) $(FAST_DESIGN)
 	$(call poppy_check,xcheck,$(SIM_DIR)/xcheck_fast_netlist,xcheck_tb,\
 	    $(CELL_MODELS) $(MACRO_MODELS) $(FAST_FINAL).v tb/tb_clocks.sv $(FAST_XCHECK_TB),,XCHECK)
+
+# The mended testbench on release 3.0's unmended RTL, in Poppy: every line of
+# tests/cases/unmended_faults.txt must appear as an error of its run, and each
+# of those runs must fail
+.PHONY: fast-bench-faults
+FAULTS_DESIGN ?= $(FAST_UNMENDED_DESIGN)
+FAULTS_DIR ?= $(FAST_UNMENDED_DIR)/bench
+FAULTS_LIST := tests/cases/unmended_faults.txt
+
+fast-bench-faults: $(FAULTS_DESIGN)
+	@mkdir -p $(FAULTS_DIR)
+	@printf '%s\n' $$(python3 scripts/eco_design.py --bench $(FAULTS_DESIGN)) \
+	    $$(python3 scripts/eco_design.py --dut $(FAULTS_DESIGN)) $(MACRO_MODELS) tb/kit_cells.v > $(FAULTS_DIR)/files.f
+	@status=0; \
+	for run in $$(grep -v '^#' $(FAULTS_LIST) | awk '{print $$1}' | sort -u); do \
+	    log=$(FAULTS_DIR)/$$run.log; \
+	    $(POPPY) sim --threads 2 --build-threads 2 -f $(FAULTS_DIR)/files.f --top ioc_tb --cache $(FAULTS_DIR)/cache \
+	        +test=$$run +period_ns=1.0 > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	        echo "FAIL $$run passed on the unmended RTL"; status=1; \
+	    fi; \
+	    grep -v '^#' $(FAULTS_LIST) | awk -v run=$$run '$$1 == run { $$1 = ""; sub(/^ +/, ""); print }' > $$log.expected; \
+	    while IFS= read -r fragment; do \
+	        if grep '^ERROR' $$log | grep -qF -- "$$fragment"; then \
+	            echo "PASS $$run fails on the unmended RTL: $$fragment"; \
+	        else \
+	            echo "FAIL $$run printed no error '$$fragment' on the unmended RTL"; status=1; \
+	        fi; \
+	    done < $$log.expected; \
+	done; \
+	exit $$status
+
+# The same check must fail on the mended RTL, where the tests pass
+.PHONY: fast-bench-faults-fault
+fast-bench-faults-fault: $(FAST_DESIGN)
+	$(call poppy_fault,fast-bench-faults,FAULTS_DESIGN=$(FAST_DESIGN) FAULTS_DIR=$(FAST_DIR)/bench-faults)
+
+# Every run of the design's testbench on the mended RTL, in Poppy
+.PHONY: fast-bench-poppy
+fast-bench-poppy: $(FAST_DESIGN)
+	@$(MAKE) --no-print-directory bench-fourstate BENCH_POPPY_DIR=$(FAST_DIR)/tb/poppy BENCH_PERIOD=1.0 \
+	    BENCH_FILES="$$(python3 scripts/eco_design.py --bench $(FAST_DESIGN))" \
+	    BENCH_DUT="$$(python3 scripts/eco_design.py --dut $(FAST_DESIGN)) $(MACRO_MODELS) tb/kit_cells.v" \
+	    BENCH_RUNS="$$(python3 scripts/eco_design.py --runs $(FAST_DESIGN))"

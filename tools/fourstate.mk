@@ -1,7 +1,7 @@
 # Testbench runs in Poppy, the four-state simulator
 
 POPPY ?= poppy
-BENCH_POPPY_DIR := build/tb/poppy
+BENCH_POPPY_DIR ?= build/tb/poppy
 
 .PHONY: bench-fourstate
 
