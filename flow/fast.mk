@@ -101,9 +101,15 @@ fast-place-checks: fast-place
 	$(MAKE) --no-print-directory fast-scan-rule-fault || status=1; \
 	exit $$status
 
-# One check of the placed layout, with the speed grade's variables
+# One check of the placed layout, with the speed grade's variables. Release
+# 3.1's mends take the synthesized cells from 7,807 to 8,187 um2 on release
+# 2.0's core, so its start utilization is 65%, not the 63% that the compact
+# floorplan was sized for.
+FAST_START_UTILIZATION := 0.65
+
 fast-placed-%: fast-place
-	@SCAN_FIRST_STAGES_OFF=1 $(MAKE) --no-print-directory $* $(FAST_VARS) SCAN_CASE=_fast_placed
+	@SCAN_FIRST_STAGES_OFF=1 START_UTILIZATION=$(FAST_START_UTILIZATION) \
+	    $(MAKE) --no-print-directory $* $(FAST_VARS) SCAN_CASE=_fast_placed
 
 # The scan rule must fail where the chain list holds a synchroniser first stage
 .PHONY: fast-scan-rule-fault
@@ -125,7 +131,8 @@ fast-scan-rule-fault: fast-place
 FAST_CHECK_VARS = $(FAST_VARS) SCAN_NETLIST=$(FAST_FINAL).v SCAN_CHAINS=$(FAST_DIR)/route/scan_chains.txt \
     SWITCH_NETLIST=$(FAST_FINAL).v SCAN_CASE=_fast SWITCH_CASE=_fast \
     SWITCH_TB="tb/tb_clocks.sv $(FAST_SRC)/tb/switch_tb.sv" SWITCH_OPTIONS=+period_ns=1.0
-FAST_CHECK_ENV = PLACED_DEF=$(FAST_FINAL).def CHAIN_FILE=$(FAST_DIR)/route/scan_chains.txt SCAN_FIRST_STAGES_OFF=1
+FAST_CHECK_ENV = PLACED_DEF=$(FAST_FINAL).def CHAIN_FILE=$(FAST_DIR)/route/scan_chains.txt SCAN_FIRST_STAGES_OFF=1 \
+    START_UTILIZATION=$(FAST_START_UTILIZATION)
 
 fast-checks: fast-handoff
 	@status=0; for check in $(filter-out xcheck,$(SIGNOFF_SCRIPTS)) fast-xcheck fast-xcheck-netlist; do \

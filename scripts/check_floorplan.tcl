@@ -35,6 +35,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 
 # Utilization at the start, with scan flops and taps, before any repair
+if {[info exists ::env(START_UTILIZATION)]} {
+    set start_utilization $::env(START_UTILIZATION)
+}
 puts "check: reading $start_def"
 read_def $start_def
 set core [[ord::get_db_block] getCoreArea]
