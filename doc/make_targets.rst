@@ -18,7 +18,7 @@ of them fails, and the target fails if any step failed.
 Target                          What it does
 ==============================  ==========================================================================
 ``all`` (plain ``make``)        Builds the hand-off views of releases 1.0, 1.1, 2.0, 2.1 and 3.0.
-``signoff``                     Release 3.0 with ``signoff/ioc_fast.toml`` in ``build/fast``.
+``signoff``                     Release 3.1 with ``signoff/ioc_fast.toml`` in ``build/fast``.
 ``signoff-2.1``                 Release 2.1 with ``signoff/ioc_eco2.toml`` in ``build/eco2``.
 ``signoff-2.0``                 Release 2.0 with ``signoff/ioc_compact.toml`` in ``build/compact``.
 ``signoff-1.1``                 Release 1.1 with ``signoff/ioc_eco1.toml`` in ``build/eco1``.
@@ -33,30 +33,36 @@ Target                          What it does
 ``runs/signoff.csv``. With ``--release`` it is a release run, which compares its figures with the record.
 The two are taken only in separate runs, as in ``make signoff THREADS=13 SIGNOFF_FLAGS=--release``.
 
-Release 3.0
+Release 3.1
 -----------
 
-Release 3.0 is the 1 GHz speed grade. It is built in ``build/fast`` from release 2.1's patched RTL, with
-the patches in ``speed/`` on top, and it is synthesized and laid out anew against the constraints in
-``constraints/fast/`` on release 2.0's outline (layout variant ``fast``). Its plan is ``doc/speed_grade.rst``.
+Release 3.1 is the 1 GHz speed grade with six faults of release 3.0 mended. It is built in
+``build/fast`` from release 2.1's patched RTL, with the patches in ``speed/`` on top (the mends in
+``speed/mend_rtl.patch``, their tests in ``speed/mend_bench.patch``), and it is synthesized and laid out
+anew against the constraints in ``constraints/fast/`` on release 2.0's outline (layout variant ``fast``).
+Its plan is ``doc/speed_grade.rst``. Release 3.0 is built by the same targets at commit af517ef.
 
 ==============================  ==========================================================================
 Target                          What it does
 ==============================  ==========================================================================
 ``fast-src``                    The patched copy in ``build/fast/src`` and the design description at 1.0 ns.
 ``fast-bench``                  The twelve testbench runs in Verilator at the 1.0 ns mesh period.
+``fast-bench-poppy``            The same twelve runs in Poppy, which builds them in seconds.
+``fast-bench-faults``           The testbench on release 3.0's unmended RTL (``build/fast-unmended``). Fails
+                                unless each line of ``tests/cases/unmended_faults.txt`` appears as an error
+                                of its run. ``fast-bench-faults-fault`` sees it fail on the mended RTL.
 ``fast-synth``                  Synthesis against ``constraints/fast/ioc_full.sdc`` in ``build/fast/syn``.
 ``fast-place``                  Floorplan and placement in ``build/fast/pnr``.
 ``fast-cts``                    Clock trees and timing repair in ``build/fast/route``.
 ``fast-layout``                 The layout up to the ECO stage and the GDS (``build/fast/route/7_eco``).
 ``fast-handoff``                The hand-off views in ``build/fast/handoff``.
 ``fast-early``                  The early sign-off of the placed layout against ``signoff/ioc_fast.toml``.
-``fast-equiv``                  Equivalence of the placed netlist, scan stitched, with release 3.0's RTL.
+``fast-equiv``                  Equivalence of the placed netlist, scan stitched, with release 3.1's RTL.
 ``fast-place-checks``           The floorplan, spare and scan checks of the placed layout with their
                                 faults, and ``fast-scan-rule-fault``.
 ``fast-checks``                 The project's checks on the routed netlist and layout, with the switching
                                 simulation at the speed grade's periods.
-``fast-xcheck``                 The four-state reset check with release 2.1's reset bench on release 3.0's
+``fast-xcheck``                 The four-state reset check with release 2.1's reset bench on release 3.1's
                                 RTL. ``fast-xcheck-netlist`` runs it on the routed netlist.
 ``fast-survey``                 A setup survey of a database against the 1.0 ns constraints (analysis only).
 ==============================  ==========================================================================
@@ -154,7 +160,7 @@ Target                          What it does
 The stages after placement write to ``ROUTE_DIR`` (``build/route`` by default) and the hand-off views to
 ``HANDOFF_DIR`` (``build/handoff``). ``FINAL`` names the last layout stage, which the hand-off views and the
 checks read (``$(ROUTE_DIR)/7_eco`` by default). ``LAYOUT_VARIANT`` adds a variant's settings to release
-1.0's (``compact`` for release 2.0, ``fast`` for release 3.0). The later releases' targets run the release
+1.0's (``compact`` for release 2.0, ``fast`` for releases 3.0 and 3.1). The later releases' targets run the release
 1.0 targets with these variables pointed at their folders, and you may pass them in the same way.
 
 Checks and their faults
@@ -186,7 +192,7 @@ Target                              What it does
 ``handoff-arcs-fault``              The arc check must fail where one view lacks one hold arc.
 ``eco2-scan-rule-fault``            The scan rule must fail on release 2.0's layout, where two
                                     synchronizer first stages are on chain 2.
-``fast-scan-rule-fault``            The scan rule must fail on release 3.0's placed chains with one
+``fast-scan-rule-fault``            The scan rule must fail on release 3.1's placed chains with one
                                     synchronizer first stage put on a chain.
 ==================================  ======================================================================
 
@@ -204,7 +210,7 @@ Target                          What it does
 ``eco1-pictures``               The cells that ECO 1 added (``eco1-region.png``).
 ``compact-pictures``            Release 2.0's layouts (``compact-placed.png``, ``compact-routed.png``).
 ``eco2-pictures``               The nets that ECO 2 changed (``eco2-nets.png``).
-``fast-pictures``               Release 3.0's layouts (``fast-placed.png``, ``fast-routed.png``).
+``fast-pictures``               Release 3.1's layouts (``fast-placed.png``, ``fast-routed.png``).
 ``spare-report``                The spare clusters of release 2.0 with their places on the routed layout.
 ``hold-cells``                  The hold cells of the routed layout by what they protect.
 ``macro-hold-cells``            The hold cells ahead of the macros' inputs.

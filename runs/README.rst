@@ -223,6 +223,17 @@ of each.
      - 64,820 on the routed netlist; 3,396 hold cells behind the tree
      - see the release record
 
+   * - ``fast-mended`` (release 3.1: release 3.0's RTL with six faults mended; tree leaves aimed at 30 ps, ``tclk`` port wires whole)
+     - 52625c3 (flow f6bb97f)
+     - ECO stage and GDS; no sign-off
+     - +124.0 / +71.6 at placement; +29.6 after the ECO (flow, SS)
+     - 0
+     - +14.4 (flow, FF)
+     - 33 tracks on 28 edges after repair, none short
+     - 0 after the ECO
+     - 60,058 after placement
+     - 8,187 synthesized
+
 The routed rows from ``ports`` to the first ``eco`` are recorded in
 ``first-signoff.rst``, and the last in the records "Hold cells by class,
 flow against sign-off, and the thinnest setup path" and "Release 1.0", with
@@ -232,4 +243,4 @@ the main figures of the last whole run of each configuration (``ioc``,
 ``ioc_eco1``, ``ioc_compact``, ``ioc_eco2`` and ``ioc_fast``), written by ``signoff run
 --record``. The compact rows are recorded in "Compact floorplan trials",
 "Release 2.0 closure" and "Release 2.0", and the ECO 2 rows in "ECO 2,
-LINES_OUT across io and mesh resets" and "Release 2.1", whose release run rebuilt both layouts byte for byte. The ``fast`` rows are recorded in "Release 3.0 speed grade closure" and "Release 3.0".
+LINES_OUT across io and mesh resets" and "Release 2.1", whose release run rebuilt both layouts byte for byte. The ``fast`` rows are recorded in "Release 3.0 speed grade closure" and "Release 3.0", and ``fast-mended`` in "Release 3.1".

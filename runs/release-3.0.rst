@@ -9,7 +9,165 @@ This record holds the whole sign-off of ``signoff/ioc_fast.toml`` with
 ``--record``, the project's own checks, the comparison with release 2.1,
 the check that releases 1.0 to 2.1 still build unchanged, the CI rehearsal
 and the release run. All times are wall-clock times on this machine (15
-cores).
+cores). Release 3.0's layout is built by ``make signoff`` at commit af517ef.
+Later commits build release 3.1 in its place, which carries release 3.0's
+RTL with six faults mended.
+
+Targets
+-------
+
+"Record run" is the whole sign-off of ``signoff/ioc_fast.toml`` with
+``--record`` on the layout of commit af517ef, and "checks" the project's own
+checks that ``make fast-checks`` ran on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+     - commit
+   * - mesh clock periods
+     - ``clk_mesh`` 1.000 ns, ``clk_mesh_half`` 2.000 ns; setup uncertainty 3% of each period, hold 10 ps
+     - as specified in ``constraints/fast/``; record run ``sdc`` 34 of 34
+     - record run ``sdc``
+     - af517ef
+   * - setup and hold after routing, every mode, SS, TT and FF
+     - 0 ps or better
+     - 63 of 63 items passed: setup +19.8 ps in FULL at SS (``mesh_rdat_tag[3]`` to ``u_fab_rx``), +364.7 ps in HALF and SHIFT; hold +11.8, +12.8 and +11.5 ps at FF in FULL, HALF and SHIFT
+     - record run ``slack``
+     - af517ef
+   * - mesh port budgets
+     - 45% of the period (450 ps in FULL, 900 ps in HALF)
+     - 450.0 and 900.0 ps on 602 inputs and 591 outputs; controller 50%, register port 5 ns
+     - record run ``sdc``; ``make fast-handoff-tables``
+     - af517ef
+   * - insertion delay, every domain and mode
+     - 350 ps or less
+     - **missed**: 371.3 ps for mesh in SHIFT at SS (FULL 335.9, HALF 344.7 ps); io and reg at most 317.0 ps
+     - checks ``clock-report``
+     - af517ef
+   * - clock skew, macro pins counted
+     - 80 ps or less
+     - at most 69.0 ps (mesh at SS), io 29.7 ps, reg 8.0 ps
+     - checks ``clock-report``
+     - af517ef
+   * - clock slew at TT
+     - 60 ps or less
+     - 28.8 ps, 0 of 11,446 pins over (66.8 ps on layout b, before the port wire fix)
+     - record run ``clocks``
+     - af517ef
+   * - SLVT share
+     - 35% or less
+     - 2.92% of the 64,936 cells of the routed netlist (9.1% after placement)
+     - count of ``_SL`` cells in ``7_eco.v``; placement log
+     - af517ef
+   * - static IR drop, per rail
+     - 3% (21 mV) or less
+     - 2.08% (14.6 mV) on VSS, 1.41% on VDD, at the tag macro
+     - record run ``ir``
+     - af517ef
+   * - signal layers
+     - M1 to M7, M8 and M9 supply only
+     - signal pins and wires on M1 to M7
+     - record run ``routing``; checks ``check-floorplan``
+     - af517ef
+   * - die area and shape
+     - at most 27,972 um2; width over height 1.225 to 1.275
+     - 27,947.5 um2, 1.249 (release 2.0's outline)
+     - record run ``goals``
+     - af517ef
+   * - inbound and outbound throughput at the 1.0 ns period
+     - 1000 or more lines per 1000 mesh cycles
+     - 1000 and 1000 lines per 1000 mesh cycles in the testbench's ``workload`` run: 2,300 back-to-back full-line writes (counted as WbData), then 36 aligned 4 KB reads (counted as ``mesh_rdat`` data), each counted over 2,000 mesh cycles from 150 cycles into the burst; the workload log names the 1.000 ns period
+     - record run ``bench``, ``goals``
+     - af517ef
+   * - release 2.1's function
+     - the locked bench, reference model and both bench patches pass, ``snoop_latency`` among them
+     - 12 runs, 20 of 20 items; longest snoop to SnpData 5 mesh cycles
+     - record run ``bench``; ``make fast-bench``
+     - af517ef
+   * - line and branch coverage
+     - 90%
+     - 99.7% of lines, 98.9% of branches
+     - record run ``coverage``
+     - af517ef
+   * - mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 29 of 30, 18 of 20 in control; survivors 22, 99 and 102
+     - record run ``mutants``
+     - af517ef
+   * - gate-level runs, synthesized and final netlists
+     - every run passes
+     - 24 of 24
+     - record run ``gatesim``
+     - af517ef
+   * - equivalence
+     - proved
+     - final netlist equal to the synthesized one and to the RTL, 11,401 of 11,401 registers
+     - record run ``equiv``, ``rtl``
+     - af517ef
+   * - crossings, constraints, exceptions
+     - no miss
+     - crossings 13 of 13, constrained 26 of 26, exceptions 3 of 3 (43, each with its reason)
+     - record run
+     - af517ef
+   * - spare cells
+     - as release 2.0, by domain, inputs tied
+     - 774 cells in 43 clusters (mesh 34, io 7, reg 2), every input tied low
+     - checks ``check-floorplan``
+     - af517ef
+   * - scan: chains, first stages, shift
+     - 16 chains within their domains; no synchronizer first stage on a chain; shift passes
+     - 16 chains (chain 2 at 382 flops); none of 109 first stages on a chain; all chains shift on the routed netlist
+     - checks ``check-floorplan``, ``scan-shift``; CI ``fast-scan-rule-fault``
+     - af517ef
+   * - switching simulation, 100 FULL/HALF round trips at 1.0 and 2.0 ns
+     - passes, with snoop hits, no pulse under 500 ps
+     - passes on the routed netlist: 2,601 snoops, 792 RspFwd
+     - checks ``switch-sim``
+     - af517ef
+   * - no unknown control output after reset, four states
+     - passes
+     - passes on the RTL and on the routed netlist
+     - checks ``fast-xcheck``, ``fast-xcheck-netlist``
+     - af517ef
+   * - hold cells by class
+     - reported
+     - 7,280 (495.9 um2): macro 2,188, port 2,610, scan 1,486, register 169, other 827
+     - checks ``hold-cells``, ``macro-hold-cells``
+     - af517ef
+   * - router markers, DRC (kit deck), LVS
+     - none; no class beyond a stock block's
+     - 0 markers after the ECO; DRC 3 of 3 (258 rules); LVS 7 of 7
+     - record run ``routing``, ``drc``, ``lvs``
+     - af517ef
+   * - power on the workload, FULL at TT
+     - reported
+     - 262.7 mW, of which 245.4 mW in the macros and 3.2 mW leakage
+     - record run ``power``
+     - af517ef
+   * - stand-alone SDCs and Liberty views
+     - same slack as the project's SDCs; every pin, clock and arc
+     - 0 differences in 42 rows; nine views agree on 2,659 pins
+     - checks ``handoff-sdc-compare``, ``handoff-arcs``
+     - af517ef
+   * - releases 1.0 to 2.1
+     - still build, routed DEFs unchanged
+     - all four DEFs byte for byte from a clone
+     - ``make -j 2 eco1-layout eco2-layout`` in a clone
+     - af517ef
+   * - release run
+     - one ``make signoff`` with ``--release`` from a fresh clone, ``build/`` empty
+     - **not finished**: the layout was rebuilt byte for byte and 23 sign-off checks passed, ``lock`` among them; the timing audits had not ended at hand-in
+     - release run in a clone (af517ef, then a7ee438)
+     - a7ee438
+   * - CI on a clean clone
+     - about 20 minutes
+     - 20 of 20 steps in 426 s with ``HOME`` unset
+     - ``bash .ci/run`` in a clean clone
+     - af517ef
 
 Whole run with --record
 -----------------------

@@ -7,8 +7,10 @@ outstanding, merges partial writes into lines that it owns, answers snoops
 and carries poison at 16-byte granularity. It is one flat block in the ASAP7
 kit with 24 SRAM macros, signed off in three modes (FULL, HALF and SHIFT) at
 SS 0.63 V 100 C, TT and FF. Release 3.0 clocks the fabric side at 1 GHz,
-the speed grade of the mesh PLL's next bin; release 2.1 clocks it at
-850 MHz on the same outline.
+the speed grade of the mesh PLL's next bin, and release 3.1 is release 3.0
+with six faults mended in RTL and laid out again; release 2.1 clocks the
+fabric at 850 MHz on the same outline. Release 3.1 is laid out but not yet
+signed off (below).
 
 ![Placed layout of release 3.0](runs/fast-placed.png)
 
@@ -23,6 +25,7 @@ pictures of earlier releases are listed in [runs/README.rst](runs/README.rst).
 
 | release | commit | what it is | sign-off |
 |---|---|---|---|
+| 3.1 | 5ff91eb | release 3.0 with six faults mended (owned-line cap hang, short mesh reset, held snoops that starve a write, 8 KB read end, early idle writeback, error log), a new layout from synthesis | **not signed off**; [release 3.1](runs/release-3.1.rst) |
 | 3.0 | af517ef | release 2.1's function at 1 GHz (`clk_mesh` 1.000 ns, `clk_mesh_half` 2.000 ns) on release 2.0's outline, a new layout with its own spare cells | [release 3.0](runs/release-3.0.rst) |
 | 2.1 | 7dbc8d7 | release 2.0's layout with ECO 2 in metal only: LINES_OUT kept across io and mesh resets, two synchronizer first stages off the scan chains | [release 2.1](runs/release-2.1.rst) |
 | 2.0 | d51f90c | release 1.1's function on a die 10.1% smaller, with spare cells | [release 2.0](runs/release-2.0.rst) |
@@ -31,112 +34,111 @@ pictures of earlier releases are listed in [runs/README.rst](runs/README.rst).
 
 Each release record holds its targets table. The repository holds no tags;
 to mark a release, tag its commit (`git tag -a v3.0 af517ef -m "Release 3.0"`).
-Every release builds from the latest commit: `make signoff` builds release
-3.0 and signs it off, and `make signoff-2.1`, `make signoff-2.0`,
-`make signoff-1.1` and `make signoff-1.0` do the same for the older ones.
+`make signoff` builds release 3.1 and signs it off, and `make signoff-2.1`,
+`make signoff-2.0`, `make signoff-1.1` and `make signoff-1.0` do the same for
+the older ones. Release 3.0's layout is built by `make signoff` at commit
+af517ef; later commits build release 3.1 in its place from the same
+folders.
 
-## Release 3.0
+## Release 3.1
 
-Release 3.0 is release 2.1's patched RTL synthesized and laid out again
-for the 1.0 ns mesh period, with the speed grade's constraints in
-`constraints/fast/` and release 2.0's floorplan, macros, pins, power grid
-and spare clusters. The plan ([speed grade plan](doc/speed_grade.rst)) was
-reviewed before layout ([design review](doc/design_review.rst), "Review of
-release 3.0"). Its first attempt closed 1 GHz: setup repair aimed past zero
-at placement, behind the tree and after global routing swapped the tracker
-paths' RVT gates to LVT and SLVT, which release 2.1's repair at 1.176 ns had
-left in place ([closure record](runs/speed-grade.rst)). Two fixes followed
-from checks: the stitch now keeps the register domain's first stages of the
-clock switches' enables off the chains, and each clock port wire has a
-second buffer halfway to its switch, after the first whole sign-off found
-12 switch flops at up to 66.8 ps of clock slew at TT. That fix lengthened
-the mesh domain's insertion delay in SHIFT to 371.3 ps, over the 350 ps
-limit, which stays open (below). No RTL change was
-needed, so `speed/` holds only a patch of the switching testbench, which
-takes the mesh switch's pulse limit from the run's period.
+Release 3.1 is release 3.0's RTL with `speed/mend_rtl.patch`, synthesized
+and laid out again for the 1.0 ns mesh period with release 3.0's
+constraints, floorplan and settings. Each fault below was seen at the
+ports of release 3.0 with a fabric that keeps the rules for the mesh stop
+and the home. Releases 1.0 to 3.0 carry all six, since each cause is in
+release 1.0's RTL and no ECO touched it.
 
-## Targets of release 3.0
+| fault | cause | mend |
+|---|---|---|
+| a write to the oldest owned line while more than 16 lines are owned stops the IOC for good | over the cap the writeback took only the list head, which waited for that write, and the write waited behind a merge that waited for list room | the oldest owned line with no write pending is written back; a full list whose lines all have writes pending writes its head back all the same |
+| a mesh reset shorter than a mesh cycle sends old, completed writes again | the Gray pointer chains have no reset, and one side of a crossing buffer could leave reset before the other had cleared its pointer | each side stays in reset until the other has cleared its pointers (reset marks) |
+| a DMA write to a line that a CPU polls can be given up at every grant | a snoop held ahead of its grant gave the grant up whenever the ids matched | the oldest write that has not become visible uses that grant first, and the snoop then takes the line |
+| a read whose last byte lies 8 KB or more past its page start is not dropped | the read end offset was 13 bits wide | 14 bits |
+| an idle owned line is written back 385 to 512 mesh cycles after its last write | the idle age stepped every 128 cycles and was taken at 4 | steps of 32 cycles, taken at 17, so WbData leaves 519 to 550 cycles after the last commit |
+| the error log misses events and logs events that did not happen | toggles that could flip twice within one reg cycle, a mesh reset that cleared them, and reset levels that a 10 ns clock did not sample | toggles with an acknowledge, reset at power-on only, and the entry into each reset taken on that domain's clock |
 
-"Record run" is the whole sign-off of `signoff/ioc_fast.toml` with
-`--record` on the layout of commit af517ef, and "checks" the project's own
-checks that `make fast-checks` ran on it ([release 3.0](runs/release-3.0.rst)).
+The testbench's new tests (`speed/mend_bench.patch`) are phases of its
+runs, and `snoop_latency` and `unaligned_write` now share a run, so it still
+has 12. `make fast-bench-faults` runs them on release 3.0's unmended RTL and
+fails unless each fault prints the error listed in
+`tests/cases/unmended_faults.txt`; all 16 lines appear. The protocol models
+hold the new held-snoop rule and bound the grants that the oldest write
+loses at one; the old rule fails that bound in 14 steps.
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| mesh clock periods | `clk_mesh` 1.000 ns, `clk_mesh_half` 2.000 ns; setup uncertainty 3% of each period, hold 10 ps | as specified in `constraints/fast/`; record run `sdc` 34 of 34 | record run `sdc` | af517ef |
-| setup and hold after routing, every mode, SS, TT and FF | 0 ps or better | 63 of 63 items passed: setup +19.8 ps in FULL at SS (`mesh_rdat_tag[3]` to `u_fab_rx`), +364.7 ps in HALF and SHIFT; hold +11.8, +12.8 and +11.5 ps at FF in FULL, HALF and SHIFT | record run `slack` | af517ef |
-| mesh port budgets | 45% of the period (450 ps in FULL, 900 ps in HALF) | 450.0 and 900.0 ps on 602 inputs and 591 outputs; controller 50%, register port 5 ns | record run `sdc`; `make fast-handoff-tables` | af517ef |
-| insertion delay, every domain and mode | 350 ps or less | **missed**: 371.3 ps for mesh in SHIFT at SS (FULL 335.9, HALF 344.7 ps); io and reg at most 317.0 ps | checks `clock-report` | af517ef |
-| clock skew, macro pins counted | 80 ps or less | at most 69.0 ps (mesh at SS), io 29.7 ps, reg 8.0 ps | checks `clock-report` | af517ef |
-| clock slew at TT | 60 ps or less | 28.8 ps, 0 of 11,446 pins over (66.8 ps on layout b, before the port wire fix) | record run `clocks` | af517ef |
-| SLVT share | 35% or less | 2.92% of the 64,936 cells of the routed netlist (9.1% after placement) | count of `_SL` cells in `7_eco.v`; placement log | af517ef |
-| static IR drop, per rail | 3% (21 mV) or less | 2.08% (14.6 mV) on VSS, 1.41% on VDD, at the tag macro | record run `ir` | af517ef |
-| signal layers | M1 to M7, M8 and M9 supply only | signal pins and wires on M1 to M7 | record run `routing`; checks `check-floorplan` | af517ef |
-| die area and shape | at most 27,972 um2; width over height 1.225 to 1.275 | 27,947.5 um2, 1.249 (release 2.0's outline) | record run `goals` | af517ef |
-| inbound and outbound throughput at the 1.0 ns period | 1000 or more lines per 1000 mesh cycles | 1000 and 1000 (unaligned writes 981); the workload log names the 1.000 ns period | record run `bench`, `goals` | af517ef |
-| release 2.1's function | the locked bench, reference model and both bench patches pass, `snoop_latency` among them | 12 runs, 20 of 20 items; longest snoop to SnpData 5 mesh cycles | record run `bench`; `make fast-bench` | af517ef |
-| line and branch coverage | 90% | 99.7% of lines, 98.9% of branches | record run `coverage` | af517ef |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; survivors 22, 99 and 102 | record run `mutants` | af517ef |
-| gate-level runs, synthesized and final netlists | every run passes | 24 of 24 | record run `gatesim` | af517ef |
-| equivalence | proved | final netlist equal to the synthesized one and to the RTL, 11,401 of 11,401 registers | record run `equiv`, `rtl` | af517ef |
-| crossings, constraints, exceptions | no miss | crossings 13 of 13, constrained 26 of 26, exceptions 3 of 3 (43, each with its reason) | record run | af517ef |
-| spare cells | as release 2.0, by domain, inputs tied | 774 cells in 43 clusters (mesh 34, io 7, reg 2), every input tied low | checks `check-floorplan` | af517ef |
-| scan: chains, first stages, shift | 16 chains within their domains; no synchronizer first stage on a chain; shift passes | 16 chains (chain 2 at 382 flops); none of 109 first stages on a chain; all chains shift on the routed netlist | checks `check-floorplan`, `scan-shift`; CI `fast-scan-rule-fault` | af517ef |
-| switching simulation, 100 FULL/HALF round trips at 1.0 and 2.0 ns | passes, with snoop hits, no pulse under 500 ps | passes on the routed netlist: 2,601 snoops, 792 RspFwd | checks `switch-sim` | af517ef |
-| no unknown control output after reset, four states | passes | passes on the RTL and on the routed netlist | checks `fast-xcheck`, `fast-xcheck-netlist` | af517ef |
-| hold cells by class | reported | 7,280 (495.9 um2): macro 2,188, port 2,610, scan 1,486, register 169, other 827 | checks `hold-cells`, `macro-hold-cells` | af517ef |
-| router markers, DRC (kit deck), LVS | none; no class beyond a stock block's | 0 markers after the ECO; DRC 3 of 3 (258 rules); LVS 7 of 7 | record run `routing`, `drc`, `lvs` | af517ef |
-| power on the workload, FULL at TT | reported | 262.7 mW, of which 245.4 mW in the macros and 3.2 mW leakage | record run `power` | af517ef |
-| stand-alone SDCs and Liberty views | same slack as the project's SDCs; every pin, clock and arc | 0 differences in 42 rows; nine views agree on 2,659 pins | checks `handoff-sdc-compare`, `handoff-arcs` | af517ef |
-| releases 1.0 to 2.1 | still build, routed DEFs unchanged | all four DEFs byte for byte from a clone | `make -j 2 eco1-layout eco2-layout` in a clone | af517ef |
-| release run | one `make signoff` with `--release` from a fresh clone, `build/` empty | **not finished**: the layout was rebuilt byte for byte and 23 sign-off checks passed, `lock` among them; the timing audits had not ended at hand-in | release run in a clone (af517ef, then a7ee438) | a7ee438 |
-| CI on a clean clone | about 20 minutes | 20 of 20 steps in 426 s with `HOME` unset | `bash .ci/run` in a clean clone | af517ef |
+The clock tree now keeps `tclk`'s port wires whole and aims its leaves at
+30 ps of slew, which meets the 350 ps insertion limit that release 3.0
+missed.
 
-Figures that rest on the SRAM macros use their typical-only Liberty views
-with a 10% derate, so they are estimates; the macros' power is the figure
-that the specification gives for each.
+## Status of release 3.1
+
+Release 3.1 has **not been signed off**: no whole run of
+`signoff/ioc_fast.toml` was made on its layout, so none of release 3.0's
+targets is shown met for it. The figures below are the layout flow's own
+and the project's checks on the layout of commit 52625c3's RTL
+([release 3.1](runs/release-3.1.rst)).
+
+| item | result | run |
+|---|---|---|
+| setup and hold after the ECO, the flow's extraction | +29.6 ps setup in FULL at SS, +14.4 ps hold at FF | layout log, `make fast-layout` |
+| insertion delay and skew, every domain and mode | mesh at most 326.6 ps (HALF at SS), skew at most 49.0 ps; io 276.8 ps, reg 213.1 ps; 0 misses | `make clock-report` with the speed grade's variables |
+| cells and threshold voltages | 60,058 cells after placement, 12.2% SLVT (35% at most) | placement log |
+| testbench on the mended RTL | 12 of 12 runs pass in Poppy | `make fast-bench-poppy` |
+| new tests on release 3.0's RTL | all 16 listed faults print their errors | `make fast-bench-faults` |
+| sign-off `design` | 14 of 14 items passed | `signoff run --only design,bench` (its bench build did not end, below) |
+| protocol models | message model 177,038 states, pipeline model 1,466,391 states, no error; 16 of 16 mutants caught | `make model MODEL_THREADS=4`, `make model-mutants` |
+| every other sign-off check (bench in Verilator, coverage, mutants, gate-level runs, equivalence, timing, IR, DRC, LVS, power) | **not run** | |
 
 ## Closed and open
 
-Closed in release 3.0:
+Closed in release 3.1, in RTL, testbench, models and documents:
 
-- 1 GHz closes: the whole sign-off of `signoff/ioc_fast.toml` passed with
-  `--record` (28 checks, setup +19.8 ps, hold +11.5 ps), on the first of
-  the plan's attempts. Release 2.1's layout had missed by 80.1 ps on 1,093
-  endpoints ([closure record](runs/speed-grade.rst)).
-- The plan was reviewed before layout (S1 to S16 in the
-  [design review](doc/design_review.rst)), each row with its fix and the run
-  that covers it.
-- The layout flow now keeps the register domain's first stages of the
-  clock switches' enables off the scan chains, so a new layout meets the
-  scan rule that release 2.1 met by ECO; CI holds the rule with a fault.
-- The switch flops' clock slew at TT, 66.8 ps on the first whole run, is
-  28.8 ps after each clock port wire got a second buffer halfway.
-- The hand-off views of release 3.0 are built by `make fast-handoff`, and
-  the integration notes give its budgets, insertion delays and what
-  differs from release 2.1. The specification and the interface state the
-  speed grade's clocks.
-- `make signoff` is release 3.0 and `make signoff-2.1` keeps release 2.1;
-  releases 1.0 to 2.1 rebuild byte for byte. CI runs release 3.0's checks
-  in 426 s.
+- The six faults of the table above are mended at their causes, and each
+  new test fails on release 3.0's RTL (`make fast-bench-faults`, also in
+  CI) and passes on release 3.1's in Poppy.
+- The interface states the held-snoop rule and its SnpData bound from the
+  grant, the mesh domain's later release from a mesh reset, the error log's
+  latency, and the bounds and usage rules that a reader had to guess: the
+  snoop answer bounds, the WbData after RspI, counter and ERROR lag, reset
+  edges at the ports, a register request held through a register reset,
+  both switch sources running during a mode change, the controller's part
+  in a mode change, the alias row, `mesh_req_tag`'s range and the `ep` bit
+  of a read.
+- The mesh insertion delay meets 350 ps on release 3.1's layout (326.6 ps
+  at most, flow figures), against 371.3 ps on release 3.0's.
 
 Open, each with its reason:
 
-- The insertion delay of the mesh domain in SHIFT at SS is 371.3 ps, over
-  the 350 ps limit, so `make signoff` ends with the `clock-report` check
-  failed although the sign-off passes. The second buffer on each clock port
-  wire, added for the clock slew at TT, costs about 21 ps, and `tclk`'s
-  wires got one too, though they feed only the switches' NAND gates.
-  A trial layout with `tclk`'s wires whole had 0 misses (mesh at most
-  339.0 ps), but it was not signed off, because its whole sign-off and
-  release run did not fit before this hand-in
-  ([release 3.0](runs/release-3.0.rst), "Project checks").
-- The release run did not finish before the hand-in: its clone rebuilt the
-  layout byte for byte and passed 23 sign-off checks, but its timing audits,
-  `record` and the project checks had not ended. It is to be made again on
-  the layout that meets the insertion limit.
-- Mutant survivor 22 (bit 1 of the tracker's `slot_age` increment stuck
-  at 1) survives the bench at the 1.0 ns period; release 2.1's run at
+- Release 3.1 is not signed off. A whole run of `signoff/ioc_fast.toml`
+  takes about 100 minutes, and this machine's build of the sign-off's
+  testbench did not end within 45 minutes. With the new tests the
+  testbench top's long test process sits in a 28 MB file of the top's own
+  class, which the sign-off compiles with optimization, where release 3.0's
+  sat in the root class, which it compiles plainly (release 3.1 record). CI
+  therefore runs release 3.1's testbench in Poppy and the sign-off's lock
+  and design checks only. The sign-off, the project's other checks
+  (`make fast-checks`), the hand-off views and a release run are the next
+  step.
+- The locked testbench's `mesh_reg_reset` run fails in a Verilator build
+  on release 3.1's RTL (`LINES_OUT reads 264 after a register reset, 265 to
+  270 beats since`). The missing beat left 0.42 reg cycles after
+  `rst_reg_n` rose, inside the five-cycle window in which the interface
+  lets a beat go uncounted, so the check is stricter than the rule. The
+  locked run is the specification's and stays as it is; the run passes in
+  Poppy and in the mended testbench's Poppy run.
+- The locked reference model reports a write with no byte enable as visible
+  too early (`write N ... is not visible, but the later write M is`) in 7 of
+  24 `random` seeds on release 3.0's RTL and in 5 of 32 on release 3.1's,
+  all in Poppy. The written data is right: the model moves a line's visible
+  point onto a later write that leaves the data unchanged. Seed 1, the
+  sign-off's, passes. The model is locked and was not changed.
+- A full-line write that holds its grant while four or fewer `wdat`
+  credits remain can still lose that grant to a later snoop; the progress
+  bound assumes more credits. The new tracker paths (about 160 flops for the
+  held snoops' addresses) were timed only by the layout flow.
+- In release 3.0's record run, mutant survivor 22 (bit 1 of the tracker's
+  `slot_age` increment stuck at 1) survived the bench at the 1.0 ns period,
+  and release 3.1's mutants were not run; release 2.1's run at
   1.176 ns caught all 30. The bench is the specification's and is locked,
   and no better test was written for it. Survivors 99 and 102 (the
   tracker's `list_index` and `queue_index` reset) stay, with the argument in
@@ -162,11 +164,11 @@ Open, each with its reason:
 - The edge channel holds no cells, so slice 0's registers stand 17 um or
   more from its pins, and the routing stage's M5 blockage over each macro
   pin column ends below the macro clock pins.
-- CI runs release 3.0's function, synthesis, placement and placed checks.
-  It no longer runs release 2.0's placement and placed checks, release
-  2.1's bench, coverage, mutants, four-state check and switching
-  simulation, or the bench, coverage and mutant checks of releases 1.0 and
-  1.1; their `make signoff-X` targets run them.
+- CI runs release 3.1's synthesis, placement, placed checks and testbench
+  in Poppy, not the sign-off's bench, coverage and mutants of any release;
+  the `make signoff-X` targets run those. Releases 1.0 to 2.1 were not
+  rebuilt on this machine after the changes for release 3.1, which touch
+  only release 3.1's settings and the testbench's fabric model.
 - GDS files carry their write time, so rebuilt GDS equal the recorded ones
   only in content, which was not compared. The stand-alone SDCs choose
   their reference registers before the SPEF is read, two makes side by side
@@ -204,15 +206,15 @@ Verilator, OpenROAD, KLayout, GNU patch and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. The protocol models need the Debian
 package `rumur`. Make `build/` a link to a folder outside the checkout
 first, for example `ln -s /var/cache/flugelhorn/build build`, then run
-`make signoff` for release 3.0 or `make ci` for the test command.
+`make signoff` for release 3.1 or `make ci` for the test command.
 [doc/make_targets.rst](doc/make_targets.rst) describes every make target.
 
 | folder | contents |
 |---|---|
 | `doc/` | the specification, the interface, the microarchitecture, the design review, the plans of ECO 1, the compact floorplan, ECO 2 and the speed grade, the integration notes and the guide to the make targets |
-| `rtl/`, `eco/`, `speed/` | release 1.0's RTL and the SRAM models; the patches of ECO 1 and ECO 2; release 3.0's patch |
+| `rtl/`, `eco/`, `speed/` | release 1.0's RTL and the SRAM models; the patches of ECO 1 and ECO 2; the patches of releases 3.0 and 3.1 |
 | `tb/`, `model/` | the testbench, the reference model and the protocol models |
-| `constraints/` | the mode SDCs and their shared parts; `constraints/fast/` holds release 3.0's |
+| `constraints/` | the mode SDCs and their shared parts; `constraints/fast/` holds those of releases 3.0 and 3.1 |
 | `flow/`, `scripts/` | the layout stages, their settings and variants; the project's own checks and hand-off scripts |
 | `signoff/` | the sign-off configurations of every release and the specification's locked limits |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
