@@ -43,20 +43,32 @@ grants that the oldest write loses in 14 steps.
 Runs that failed or were not made
 ---------------------------------
 
-- The sign-off's own build of the testbench (``signoff run --only
-  design,bench``) passed ``design`` (14 of 14 items) and did not end its
-  bench build in 45 minutes. Its 28 MB file of the testbench top's
-  class (``Vbench_ioc_tb__0.cpp``) was being compiled with optimization. With
-  release 3.0's testbench the long test process stood in the root class,
-  which the sign-off compiles plainly. A metacomment to inline the top did
-  not move it. CI therefore runs release 3.1's testbench in Poppy.
+- ``signoff run --only design,bench`` passed ``design`` (14 of 14 items)
+  and ``bench`` (20 of 20 items: the 12 runs with 20.1 s of simulation, and
+  the clocks' periods) in 3,210 s, nearly all of it the build. Its 28 MB
+  file of the testbench top's class (``Vbench_ioc_tb__0.cpp``) is compiled
+  with optimization. With release 3.0's testbench the long test process
+  stood in the root class, which the sign-off compiles plainly. The
+  testbench of this run carried a metacomment to inline the top, which did
+  not move the process and was then dropped; it changes nothing else. CI
+  runs release 3.1's testbench in Poppy, because every sign-off check that
+  builds the testbench pays this build.
+
+  .. code-block:: text
+
+     PASS  design       14 of 14 items passed, 43 s
+     PASS  bench        20 of 20 items passed, 3210 s
+     figures: bench_inbound_lines_per_kcycle=1000 bench_outbound_lines_per_kcycle=1000 bench_unaligned_lines_per_kcycle=981
+
 - The locked testbench's ``mesh_reg_reset`` run, built with Verilator at
   -O0, fails on release 3.1's RTL with ``LINES_OUT reads 264 after a
   register reset, 265 to 270 beats since``. A trace put the beat that was
   not counted at 0.42 reg cycles after ``rst_reg_n`` rose, inside the window
   of five reg cycles in which the interface ("Resets") lets a beat go
   uncounted. The check takes its lower bound at the edge at which the reset
-  rises, so it is stricter than the rule. The run passes in Poppy.
+  rises, so it is stricter than the rule. The run passes in Poppy, and
+  the mended testbench's ``mesh_reg_reset`` passed in the sign-off's
+  Verilator build above.
 - In Poppy, the locked ``random`` run failed at 7 of seeds 1 to 24 on
   release 3.0's RTL and 5 of seeds 1 to 32 on release 3.1's with ``write N
   ... is not visible, but the later write M is``. In every case the later
@@ -132,6 +144,18 @@ The leaf slew aim was kept. Release 3.1's start utilization is 64.76%,
 over the 63% +/- 1 that the compact floorplan was sized for, because the
 mends take the synthesized cells from 7,807 to 8,187 um2; the floorplan
 check now expects 65% for it.
+
+CI rehearsal
+------------
+
+A clean clone of commit 01a5992 ran ``bash .ci/run`` with ``HOME`` unset and
+no environment beyond ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
+``PYTHON_EXE``: 23 of 23 steps passed in 475 s, the early sign-off on the
+placed layout the longest (351 s). An earlier rehearsal of commit d1fdbb2
+failed the floorplan check on the start utilization (64.76% against 63%
++/- 1), which led to release 3.1's own target; its equivalence and early
+sign-off steps were cut short by a stray kill of a side run and are not
+counted.
 
 What was not run
 ----------------

@@ -73,9 +73,10 @@ missed.
 ## Status of release 3.1
 
 Release 3.1 has **not been signed off**: no whole run of
-`signoff/ioc_fast.toml` was made on its layout, so none of release 3.0's
-targets is shown met for it. The figures below are the layout flow's own
-and the project's checks on the layout of commit 52625c3's RTL
+`signoff/ioc_fast.toml` was made on its layout, so release 3.0's targets
+are not shown met for it beyond the rows below. The figures are the
+sign-off's `design` and `bench` checks, the layout flow's own and the
+project's checks on the layout of commit 52625c3's RTL
 ([release 3.1](runs/release-3.1.rst)).
 
 | item | result | run |
@@ -85,9 +86,10 @@ and the project's checks on the layout of commit 52625c3's RTL
 | cells and threshold voltages | 60,058 cells after placement, 12.2% SLVT (35% at most) | placement log |
 | testbench on the mended RTL | 12 of 12 runs pass in Poppy | `make fast-bench-poppy` |
 | new tests on release 3.0's RTL | all 16 listed faults print their errors | `make fast-bench-faults` |
-| sign-off `design` | 14 of 14 items passed | `signoff run --only design,bench` (its bench build did not end, below) |
+| sign-off `design` and `bench` | 14 of 14 and 20 of 20 items passed: the 12 runs in Verilator (20.1 s of simulation), the clocks' periods; throughput 1000 and 1000 lines per 1000 mesh cycles in `workload` | `signoff run --only design,bench`, 3,210 s |
+| CI on a clean clone, `HOME` unset | 23 of 23 steps in 475 s | `bash .ci/run` at commit 01a5992 |
 | protocol models | message model 177,038 states, pipeline model 1,466,391 states, no error; 16 of 16 mutants caught | `make model MODEL_THREADS=4`, `make model-mutants` |
-| every other sign-off check (bench in Verilator, coverage, mutants, gate-level runs, equivalence, timing, IR, DRC, LVS, power) | **not run** | |
+| every other sign-off check (coverage, mutants, gate-level runs, equivalence, timing, IR, DRC, LVS, power and the rest) | **not run** | |
 
 ## Closed and open
 
@@ -111,10 +113,12 @@ Open, each with its reason:
 
 - Release 3.1 is not signed off. A whole run of `signoff/ioc_fast.toml`
   takes about 100 minutes, and this machine's build of the sign-off's
-  testbench did not end within 45 minutes. With the new tests the
-  testbench top's long test process sits in a 28 MB file of the top's own
-  class, which the sign-off compiles with optimization, where release 3.0's
-  sat in the root class, which it compiles plainly (release 3.1 record). CI
+  testbench alone took about 53 minutes. With the new tests the testbench
+  top's long test process sits in a 28 MB file of the top's own class,
+  which the sign-off compiles with optimization, where release 3.0's sat in
+  the root class, which it compiles plainly (release 3.1 record). Every
+  sign-off check that builds the testbench (bench, coverage, mutants,
+  gate-level runs) pays this once or more. CI
   therefore runs release 3.1's testbench in Poppy and the sign-off's lock
   and design checks only. The sign-off, the project's other checks
   (`make fast-checks`), the hand-off views and a release run are the next
@@ -124,8 +128,9 @@ Open, each with its reason:
   270 beats since`). The missing beat left 0.42 reg cycles after
   `rst_reg_n` rose, inside the five-cycle window in which the interface
   lets a beat go uncounted, so the check is stricter than the rule. The
-  locked run is the specification's and stays as it is; the run passes in
-  Poppy and in the mended testbench's Poppy run.
+  locked run is the specification's and stays as it is. The mended
+  testbench's `mesh_reg_reset` passes, in Poppy and in the sign-off's
+  Verilator build.
 - The locked reference model reports a write with no byte enable as visible
   too early (`write N ... is not visible, but the later write M is`) in 7 of
   24 `random` seeds on release 3.0's RTL and in 5 of 32 on release 3.1's,
