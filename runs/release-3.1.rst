@@ -83,7 +83,13 @@ Layout
 ------
 
 ``make fast-layout`` (8 threads) built the layout from synthesis to GDS in
-22 minutes. Figures of the layout flow and of ``make clock-report``:
+22 minutes. A second build of the same sources gave the routed DEF
+``108b7f080b5e306c1d3e01f1ace29c29053a96c02b9c517ce02f05253f560457``, the
+same flow timing and the same clock report as the first, whose DEF hash
+differed; the first build's synthesis had run while the patched copy was
+being rewritten, and the placed DEF of the second equals the CI clone's
+byte for byte. The pictures ``runs/fast-placed.png`` and
+``runs/fast-routed.png`` are of the second. Figures of the layout flow and of ``make clock-report``:
 
 .. list-table::
    :header-rows: 1

@@ -12,9 +12,9 @@ with six faults mended in RTL and laid out again; release 2.1 clocks the
 fabric at 850 MHz on the same outline. Release 3.1 is laid out but not yet
 signed off (below).
 
-![Placed layout of release 3.0](runs/fast-placed.png)
+![Placed layout of release 3.1](runs/fast-placed.png)
 
-The picture shows release 3.0's placed layout on the compact outline: the
+The picture shows release 3.1's placed layout on the compact outline: the
 outbound and inbound crossing buffers in two rows, each starting with a
 macro that faces a channel along the west edge and then five mirrored pairs,
 the line store macros in the north corners and the tag macro between them.
