@@ -1,4 +1,4 @@
-# Release 3.0 tool steps: synthesis of release 2.1's patched RTL (with the
+# Release 3.1 tool steps: synthesis of release 2.1's patched RTL (with the
 # speed grade's own changes) against the 1.0 ns constraints
 
 .PHONY: fast-synth fast-survey
@@ -32,7 +32,7 @@ fast-survey:
 	@grep -E "^survey: " $(SURVEY_OUT).log
 
 # No control output unknown after reset, in four states, with release 2.1's
-# reset bench: on release 3.0's RTL and on its routed netlist
+# reset bench: on release 3.1's RTL and on its routed netlist
 FAST_XCHECK_TB := $(FAST_SRC)/tb/xcheck_tb.sv
 .PHONY: fast-xcheck fast-xcheck-netlist
 
