@@ -39,7 +39,7 @@ lint:
 early: $(BUILD)/pnr/3_place.def
 	signoff run signoff/ioc.toml -j $(THREADS) --early $(BUILD)/pnr/3_place.def
 
-# Release 3.0: the 1 GHz speed grade, from synthesis to its hand-off views,
+# Release 3.1: the 1 GHz speed grade, from synthesis to its hand-off views,
 # then the whole sign-off of its configuration and the project's own checks
 # on its netlist and layout; every one runs, and any failure fails the target
 SIGNOFF_SCRIPTS := xcheck scan-shift switch-sim check-floorplan clock-report macro-hold-cells hold-cells \

@@ -1,5 +1,6 @@
-# Release 3.0: the 1 GHz speed grade of release 2.1's function on the compact
-# outline, a new implementation from synthesis to GDS
+# Release 3.1: the 1 GHz speed grade (release 3.0, a new implementation of
+# release 2.1's function on the compact outline) with the mends of
+# speed/mend_rtl.patch, from synthesis to GDS
 
 FAST_DIR := build/fast
 FAST_SRC := $(FAST_DIR)/src
@@ -44,7 +45,7 @@ $(FAST_DESIGN): $(FAST_DIR)/src.sha256
 
 fast-src: $(FAST_DESIGN)
 
-# Testbench runs of release 3.0's design at the 1.0 ns fabric period
+# Testbench runs of release 3.1's design at the 1.0 ns fabric period
 FAST_BENCH_DIR := $(FAST_DIR)/tb/bench
 
 fast-bench: $(FAST_DESIGN)
@@ -88,7 +89,7 @@ fast-pictures: fast-layout
 fast-early: fast-place
 	signoff run signoff/ioc_fast.toml -j $(THREADS) --early $(FAST_DIR)/pnr/3_place.def
 
-# The placed netlist, scan stitched, against release 3.0's RTL
+# The placed netlist, scan stitched, against release 3.1's RTL
 fast-equiv: $(FAST_DESIGN)
 	@$(MAKE) --no-print-directory equiv $(FAST_VARS) EQ_NETLIST=$(FAST_DIR)/pnr/3_place.v EQ_SCAN=1 \
 	    EQ_SYN_DIR=$(FAST_SYN_DIR) SYNTH_RTL="$(FAST_RTL)"

@@ -1,10 +1,11 @@
-# Flugelhorn-IOC sign-off configuration of release 3.0, the 1 GHz speed grade
+# Flugelhorn-IOC sign-off configuration of release 3.1, the 1 GHz speed grade
 include = "signoff/ioc_fast.limits.toml"
 design = "build/fast/design.json"
 # A flat block of 60,000 cells and 24 macros: every tool gets three times its usual time
 patience = 3
 
-# Release 2.1's patched RTL, synthesized and laid out for the 1.0 ns mesh period
+# Release 2.1's patched RTL with the speed grade's patches (release 3.1), synthesized and
+# laid out for the 1.0 ns mesh period
 [files]
 synth = "build/fast/syn/ioc.synth.v"
 def = "build/fast/route/7_eco.def"
