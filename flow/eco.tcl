@@ -29,11 +29,12 @@ read_spef $route_dir/6_final.spef
 time_built_tree
 report_scene_slack eco_start
 
-# Repair rounds. The first buffers the ports again; each repairs slew and
-# load, then hold, then slew and load again on the hold buffers, on the last
-# extraction, routes again the nets that it changed, and extracts. The second
-# round mends what the first one's new cells broke on their routed loads, and
-# ends at once when it changes nothing.
+# Repair rounds (eco_rounds). The first buffers the ports again; each repairs
+# slew and load, then hold (then slew and load again on the hold buffers,
+# where eco_slew_after_hold asks for it) on the last extraction, and routes
+# again the nets that it changed. A later round works on the extraction of
+# the one before, mends what that round's new cells broke on their routed
+# loads, and ends at once when it changes nothing.
 set marker_report $route_dir/6_final_drc.rpt
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Note where every cell stands, to tell afterwards which ones moved
@@ -91,15 +92,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Hold repair can leave a slew miss on a buffer that it adds: on release
     # 3.1's layout it put an HB1xp67 on three macro address pins, 390 ps at
     # SS on its routes and 382 ps on the placement estimate, against 320.
-    # Repair slew and load once more on the new cells; a hold
-    # buffer that this makes faster drives the macros, and the next round's
-    # hold repair adds its delay ahead of it, on a single load.
-    dict for {mode sdc} $mode_sdc {
-        set_mode $mode
-        unset_case_analysis [get_ports $held_ports]
+    # Where the settings ask for it, slew and load are repaired once more on
+    # the new cells; a hold buffer that this makes faster drives the macros,
+    # and the next round's hold repair adds its delay ahead of it, on a
+    # single load.
+    if {$eco_slew_after_hold} {
+        dict for {mode sdc} $mode_sdc {
+            set_mode $mode
+            unset_case_analysis [get_ports $held_ports]
+        }
+        repair_design -slew_margin $eco_slew_margin
+        time_built_tree
     }
-    repair_design -slew_margin $eco_slew_margin
-    time_built_tree
     detailed_placement
 
     # Count the new cells, and free the wires of every net whose pins changed or moved
@@ -184,13 +188,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_connect
     check_placement -verbose
 
-    # Extract again and time every mode at SS and FF
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $route_dir/7_eco.spef
-    read_spef $route_dir/7_eco.spef
-    time_built_tree
-    report_scene_slack eco_round$round
-    set marker_report $route_dir/7_eco_drc.rpt
+    # Extract again for the next round
+    if {$round < $eco_rounds} {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $route_dir/7_eco.spef
+        read_spef $route_dir/7_eco.spef
+        time_built_tree
+        report_scene_slack eco_round$round
+        set marker_report $route_dir/7_eco_drc.rpt
+    }
 }
 
 write_db $route_dir/7_eco.odb
@@ -206,7 +212,11 @@ puts $file [format {{"def": "%s", "gds": "%s", "tech": "%s", "lefs": [%s], "cell
     $gds_empty_cells]
 close $file
 
-# Every mode at SS and FF on the last extraction
+# Extract again and time every mode at SS and FF
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $route_dir/7_eco.spef
+read_spef $route_dir/7_eco.spef
+time_built_tree
 set worst [report_scene_slack eco]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" [dict get $worst setup] [dict get $worst hold]]
 report_design_area

@@ -11,6 +11,15 @@ set eco_slew_margin 10               ;# percent of each slew limit
 # the router left with a marker, so that the pin is reached along M4
 set eco_pin_channel_reach 0.250      ;# um
 
-# Repair rounds on the routed layout: the second repairs what the first one's
-# new cells broke on their routed loads, and is skipped when it finds nothing
-set eco_rounds 2
+# Repair rounds on the routed layout, and a slew and load repair after each
+# hold repair. Release 3.1 (the fast variant) takes two rounds and the repair
+# after hold, since its first layout kept a hold buffer over the slew limit;
+# the layouts of releases 1.0 and 2.0 keep one round without it, as they were
+# built.
+if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) eq "fast"} {
+    set eco_rounds 2
+    set eco_slew_after_hold 1
+} else {
+    set eco_rounds 1
+    set eco_slew_after_hold 0
+}
