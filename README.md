@@ -9,8 +9,9 @@ kit with 24 SRAM macros, signed off in three modes (FULL, HALF and SHIFT) at
 SS 0.63 V 100 C, TT and FF. Release 3.0 clocks the fabric side at 1 GHz,
 the speed grade of the mesh PLL's next bin, and release 3.1 is release 3.0
 with six faults mended in RTL and laid out again; release 2.1 clocks the
-fabric at 850 MHz on the same outline. Release 3.1 is laid out but not yet
-signed off (below).
+fabric at 850 MHz on the same outline. Release 3.1 is laid out, and its
+sign-off is not complete: its timing audits have not ended on any run
+(below).
 
 ![Placed layout of release 3.1](runs/fast-placed.png)
 
@@ -25,7 +26,7 @@ pictures of earlier releases are listed in [runs/README.rst](runs/README.rst).
 
 | release | commit | what it is | sign-off |
 |---|---|---|---|
-| 3.1 | 5ff91eb | release 3.0 with six faults mended (owned-line cap hang, short mesh reset, held snoops that starve a write, 8 KB read end, early idle writeback, error log), a new layout from synthesis | **not signed off**; [release 3.1](runs/release-3.1.rst) |
+| 3.1 | bac0853 | release 3.0 with six faults mended (owned-line cap hang, short mesh reset, held snoops that starve a write, 8 KB read end, early idle writeback, error log), a new layout from synthesis | **not signed off** (timing audits not ended); [release 3.1](runs/release-3.1.rst) |
 | 3.0 | af517ef | release 2.1's function at 1 GHz (`clk_mesh` 1.000 ns, `clk_mesh_half` 2.000 ns) on release 2.0's outline, a new layout with its own spare cells | [release 3.0](runs/release-3.0.rst) |
 | 2.1 | 7dbc8d7 | release 2.0's layout with ECO 2 in metal only: LINES_OUT kept across io and mesh resets, two synchronizer first stages off the scan chains | [release 2.1](runs/release-2.1.rst) |
 | 2.0 | d51f90c | release 1.1's function on a die 10.1% smaller, with spare cells | [release 2.0](runs/release-2.0.rst) |
@@ -72,24 +73,29 @@ missed.
 
 ## Status of release 3.1
 
-Release 3.1 has **not been signed off**: no whole run of
-`signoff/ioc_fast.toml` was made on its layout, so release 3.0's targets
-are not shown met for it beyond the rows below. The figures are the
-sign-off's `design` and `bench` checks, the layout flow's own and the
-project's checks on the layout of commit 52625c3's RTL
-([release 3.1](runs/release-3.1.rst)).
+Release 3.1 has **not been signed off**. On its final layout (routed DEF
+`b022b9b7...`, [release 3.1](runs/release-3.1.rst)) the sign-off ran every
+check that reads the layout but the timing audits, and all 19 passed; the
+one whole run, on the layout before the ECO stage's slew repair, passed
+every check that ended but `electrical` (one hold buffer at 0.38 ns of
+slew, now mended) and was killed for want of memory while its timing
+audits (`clocks`, `sdc`, `constrained`, `exceptions`) were still running
+after 2 hours 30 minutes. `goals` and `record` have never run on release
+3.1, so release 3.0's targets are not shown met for it beyond the rows
+below.
 
 | item | result | run |
 |---|---|---|
-| setup and hold after the ECO, the flow's extraction | +29.6 ps setup in FULL at SS, +14.4 ps hold at FF | layout log, `make fast-layout` |
-| insertion delay and skew, every domain and mode | mesh at most 326.6 ps (HALF at SS), skew at most 49.0 ps; io 276.8 ps, reg 213.1 ps; 0 misses | `make clock-report` with the speed grade's variables |
-| cells and threshold voltages | 60,058 cells after placement, 12.2% SLVT (35% at most) | placement log |
-| testbench on the mended RTL | 12 of 12 runs pass in Poppy | `make fast-bench-poppy` |
+| setup, hold, slew and the other electrical limits | +26.1 ps setup (FULL, SS), +13.6 ps hold (FULL, FF); 19 of 19 electrical items | sign-off `slack`, `electrical` on the final layout |
+| equivalence, LVS, DRC, IR drop, power | 11,631 registers proved; 0 opens, 0 shorts; 258 rules; 2.08% at most; 263.6 mW in `workload` at TT | sign-off `equiv`, `lvs`, `drc`, `ir`, `power` on the final layout |
+| gate-level runs | 24 of 24 items | sign-off `gatesim` on the final layout |
+| testbench, coverage, mutants, RTL proof | bench 20 of 20 items, coverage 3 of 3, mutants 26 of 30 and 17 of 20 caught (limits 85% and 70%), rtl 6 of 6 | the whole run on the first layout (same RTL and testbench) |
+| insertion delay and skew, every domain and mode | mesh at most 345.2 ps (HALF at SS, limit 350), skew at most 56.3 ps; io at most 277.6 ps; 0 misses | clock report of `make fast-checks` on the final layout |
+| project checks on the routed layout | every item passed: 16 scan chains shift, switching simulation, four-state check of RTL and netlist, floorplan, clock report, hold classes, hand-off SDCs (0 differences in 42 rows) and arcs (nine views agree on 2,659 pins) | `make fast-checks` on the final layout |
 | new tests on release 3.0's RTL | all 16 listed faults print their errors | `make fast-bench-faults` |
-| sign-off `design` and `bench` | 14 of 14 and 20 of 20 items passed: the 12 runs in Verilator (20.1 s of simulation), the clocks' periods; throughput 1000 and 1000 lines per 1000 mesh cycles in `workload` | `signoff run --only design,bench`, 3,210 s |
-| CI on a clean clone, `HOME` unset | 23 of 23 steps in 475 s | `bash .ci/run` at commit 01a5992 |
 | protocol models | message model 177,038 states, pipeline model 1,466,391 states, no error; 16 of 16 mutants caught | `make model MODEL_THREADS=4`, `make model-mutants` |
-| every other sign-off check (coverage, mutants, gate-level runs, equivalence, timing, IR, DRC, LVS, power and the rest) | **not run** | |
+| CI on a clean clone, `HOME` unset | 23 of 23 steps in 816 s, the sign-off's bench, coverage and mutants among them | `bash .ci/run` at commit bac0853 |
+| timing audits, goals, record, release run | **not run to the end** | |
 
 ## Closed and open
 
@@ -106,23 +112,26 @@ Closed in release 3.1, in RTL, testbench, models and documents:
   both switch sources running during a mode change, the controller's part
   in a mode change, the alias row, `mesh_req_tag`'s range and the `ep` bit
   of a read.
-- The mesh insertion delay meets 350 ps on release 3.1's layout (326.6 ps
-  at most, flow figures), against 371.3 ps on release 3.0's.
+- The mesh insertion delay meets 350 ps on release 3.1's final layout
+  (345.2 ps at most, `make fast-checks`), against 371.3 ps on release 3.0's.
+  The first layout read 326.6 ps on the same report; the cause of the
+  difference was not examined.
+- The sign-off's testbench build of release 3.1 takes about 2 minutes, not
+  53: each test runs in an initial process of its own, so that the
+  simulator builds each as a function of its own. CI again runs the
+  sign-off's bench, coverage and mutants.
+- The ECO stage repairs slew after hold repair and takes a second round on
+  its own extraction, which mended the one slew miss of the first layout.
 
 Open, each with its reason:
 
-- Release 3.1 is not signed off. A whole run of `signoff/ioc_fast.toml`
-  takes about 100 minutes, and this machine's build of the sign-off's
-  testbench alone took about 53 minutes. With the new tests the testbench
-  top's long test process sits in a 28 MB file of the top's own class,
-  which the sign-off compiles with optimization, where release 3.0's sat in
-  the root class, which it compiles plainly (release 3.1 record). Every
-  sign-off check that builds the testbench (bench, coverage, mutants,
-  gate-level runs) pays this once or more. CI
-  therefore runs release 3.1's testbench in Poppy and the sign-off's lock
-  and design checks only. The sign-off, the project's other checks
-  (`make fast-checks`), the hand-off views and a release run are the next
-  step.
+- Release 3.1 is not signed off: no run of `signoff/ioc_fast.toml` on it
+  has ended its timing audits, which took over 2 hours 30 minutes (release
+  3.0's whole run took 101 minutes), and `goals`, `record` and a release run
+  from a fresh clone were not made. The next step is one whole
+  `make signoff SIGNOFF_FLAGS=--record THREADS=12` with nothing else on the
+  machine (the last one was killed for want of memory beside a layout trial
+  and a second sign-off), then the release run.
 - The locked testbench's `mesh_reg_reset` run fails in a Verilator build
   on release 3.1's RTL (`LINES_OUT reads 264 after a register reset, 265 to
   270 beats since`). The missing beat left 0.42 reg cycles after
@@ -141,13 +150,15 @@ Open, each with its reason:
   credits remain can still lose that grant to a later snoop; the progress
   bound assumes more credits. The new tracker paths (about 160 flops for the
   held snoops' addresses) were timed only by the layout flow.
-- In release 3.0's record run, mutant survivor 22 (bit 1 of the tracker's
-  `slot_age` increment stuck at 1) survived the bench at the 1.0 ns period,
-  and release 3.1's mutants were not run; release 2.1's run at
-  1.176 ns caught all 30. The bench is the specification's and is locked,
-  and no better test was written for it. Survivors 99 and 102 (the
-  tracker's `list_index` and `queue_index` reset) stay, with the argument in
-  [verification gaps](runs/verification-gaps.rst).
+- Mutants that survived release 3.1's bench (whole run on the first
+  layout): 7 (`cmp_store`'s reset in `fab_rx.v`), 8 (a constant bit of
+  `park_valid`'s replay term in `snoop.v`), 20 (the set term of the mesh
+  side's reset mark inverted, which with both clocks at 1.0 ns changes no
+  port), 22 (`check_entry & at_check` inverted in `ev_unpark`), and in the
+  control draw 98, 100 (the tracker's `list_index` and `queue_index`
+  reset, argued in [verification gaps](runs/verification-gaps.rst)) and
+  106 (`evict_done` stuck at 0 in `ev_giveup`). The counts pass their
+  limits (26 of 30, 17 of 20), but no better test was written for them yet.
 - The bench's clocks keep one phase between the io and mesh clocks, which
   now run at the same 1.0 ns period; other phases were not run (review S12).
 - The split of the clock tree's setup loss into skew, hold cells and repair
@@ -169,9 +180,9 @@ Open, each with its reason:
 - The edge channel holds no cells, so slice 0's registers stand 17 um or
   more from its pins, and the routing stage's M5 blockage over each macro
   pin column ends below the macro clock pins.
-- CI runs release 3.1's synthesis, placement, placed checks and testbench
-  in Poppy, not the sign-off's bench, coverage and mutants of any release;
-  the `make signoff-X` targets run those. Releases 1.0 to 2.1 were not
+- CI runs release 3.1's sign-off bench, coverage and mutants, its testbench
+  in Poppy, synthesis, placement and placed checks, not those of the older
+  releases; the `make signoff-X` targets run those. Releases 1.0 to 2.1 were not
   rebuilt on this machine after the changes for release 3.1, which touch
   only release 3.1's settings and the testbench's fabric model.
 - GDS files carry their write time, so rebuilt GDS equal the recorded ones
