@@ -201,7 +201,9 @@ same flow timing and the same clock report as the first, whose DEF hash
 differed; the first build's synthesis had run while the patched copy was
 being rewritten, and the placed DEF of the second equals the CI clone's
 byte for byte. The pictures ``runs/fast-placed.png`` and
-``runs/fast-routed.png`` are of the second. Figures of the layout flow and of ``make clock-report``:
+``runs/fast-routed.png`` are of the final layout (``make fast-pictures`` at
+commit bac0853), whose placement is the second build's. Figures of the
+first layout's flow and of ``make clock-report`` on it:
 
 .. list-table::
    :header-rows: 1
