@@ -643,9 +643,11 @@ The IOC uses the messages as follows.
   A line that the IOC owns is read from its own copy.
 - An owned line is written back by WbData when a request to another line with
   the same low 12 line-address bits needs its tracker entry, when more than 16
-  lines are owned (the line owned longest is written back), when it has not
-  been written for 512 mesh cycles (it leaves within 640), or during a
-  quiesce.
+  lines are owned (the line owned longest that has no write pending is
+  written back; when every owned line has a write pending, the line owned
+  longest is written back, and its pending writes ask for ownership again),
+  when it has not been written for 512 mesh cycles (it leaves within 640), or
+  during a quiesce.
 
 Snoops
 ~~~~~~
