@@ -72,6 +72,7 @@ package ioc_ref_pkg;
     static state_t     epoch[line_t][$];
     static write_t     write_log[line_t][$];
     static int         home_at[line_t];
+    static int         home_last[line_t];
 
     // Writes accepted but not yet in the home's memory, in acceptance order
     static pending_t   pending[$];
@@ -144,6 +145,7 @@ package ioc_ref_pkg;
       base.data   = initial_data(line);
       epoch[line].push_back(base);
       home_at[line] = 0;
+      home_last[line] = 0;
     endfunction
 
     // Line contents once every accepted write is visible
@@ -294,7 +296,10 @@ package ioc_ref_pkg;
                         line, wrong, poison, want.index, want.poison, epoch[line][home_at[line]].index);
         return 0;
       end
-      home_at[line] = last;
+      // Equal data cannot tell these states apart, so the next data may still match the first of them, and only the
+      // first counts for the order of writes; the writes up to the last are taken as at the home
+      home_at[line] = first;
+      home_last[line] = last;
       newest = epoch[line][last].index;
       for (int i = pending.size() - 1; i >= 0; i--)
         if (pending[i].line == line && pending[i].index <= newest) pending.delete(i);
@@ -307,13 +312,14 @@ package ioc_ref_pkg;
       state_t base;
       int     base_index;
       touch(line);
-      base_index  = epoch[line][home_at[line]].index;
+      base_index  = epoch[line][home_last[line]].index;
       base.index  = base_index;
       base.poison = poison;
       base.data   = data;
       epoch[line].delete();
       epoch[line].push_back(base);
       home_at[line] = 0;
+      home_last[line] = 0;
       for (int i = 0; i < write_log[line].size(); i++)
         if (write_log[line][i].index > base_index)
           epoch[line].push_back(apply(epoch[line][epoch[line].size() - 1], write_log[line][i]));
@@ -333,6 +339,7 @@ package ioc_ref_pkg;
       epoch[line].delete();
       epoch[line].push_back(base);
       home_at[line] = 0;
+      home_last[line] = 0;
     endfunction
 
     static function void settle_after_mesh_reset();

@@ -1232,15 +1232,23 @@ module ioc_tb;
     repeat (10) @(negedge clk_reg);
     clocks.rst_reg_n = 1;
     writes_after = controller.writes_taken;
-    beats_after = controller.beats_done;
     snoops_after = snoops_answered();
-    // access in the first reg cycle after the reset
-    registers.start(0, PARAM, 0, data);
-    registers.stop();
-    if (data[6:0] != depth) error($sformatf("register reset: PARAM reads %h in the first access after the reset", data));
-    expect_reg(CTRL, 32'h1, 0, "CTRL after a register reset");
-    expect_reg(MODE, 32'h1, 0, "MODE after a register reset");
-    expect_reg(ERROR, 32'h1f, 0, "ERROR after a register reset");
+    fork
+      begin
+        // access in the first reg cycle after the reset
+        registers.start(0, PARAM, 0, data);
+        registers.stop();
+        if (data[6:0] != depth) error($sformatf("register reset: PARAM reads %h in the first access after the reset", data));
+        expect_reg(CTRL, 32'h1, 0, "CTRL after a register reset");
+        expect_reg(MODE, 32'h1, 0, "MODE after a register reset");
+        expect_reg(ERROR, 32'h1f, 0, "ERROR after a register reset");
+      end
+      begin
+        // a beat that leaves up to five reg cycles after the reset rises may go uncounted
+        repeat (6) @(negedge clk_reg);
+        beats_after = controller.beats_done;
+      end
+    join
     wait_done(6000, "register reset");
     fabric.snoop_every = 0;
     wait_settled(3000, "register reset");
