@@ -276,9 +276,13 @@ nothing in the IOC can delay it.
   still equal the snoop's, besides the full-tag compare. An entry matched in
   stage 2 may have been freed since.
 - A merge that started before the lock finishes. Stage 4 takes its result
-  from the merge datapath when it is being computed in that cycle, else from
-  the write holding register when that holds the index, else from the macro.
-  The poison is taken the same way.
+  from the merge datapath whenever the merge's line is registered for the
+  index, whether the result is loaded into the write holding register in
+  that cycle or waits for it behind snoop reads, else from a fill being
+  merged for the index, else from the write holding register when that holds
+  the index, else from the macro. The poison is taken the same way. The
+  tracker marks the line owned when the merge starts, so a snoop that takes
+  the line answers with SnpData that holds the merged write.
 - Tag writes wait in one tag write buffer, and a read of the tag macro takes
   the buffer's contents when the buffer holds the same index.
 

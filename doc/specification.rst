@@ -141,8 +141,10 @@ The models also fixed these orders. At the line store: snoop read, merge
 write, fill write, merge read, writeback read. The pipeline model of
 ``make model`` passes with this order in 1,466,391 states. At the tag macro:
 snoop read, tag buffer write, request lookup. Stage four takes the newest
-copy of the line: the merge being registered, then a fill being merged for
-the line, then the merge write register, then the line store output. A stage-four hit
+copy of the line: a merge that has read the line store, whether it moves
+into the merge write register in that cycle or waits for it, then a fill
+being merged for the line, then the merge write register, then the line
+store output. A stage-four hit
 frees the entry, drops a merge that has not started (that write asks for
 ownership again) and cancels a pending writeback. A fill or grant that
 arrives for an entry with a held snoop of the same write id is used by the

@@ -7,7 +7,9 @@ FAST_SRC := $(FAST_DIR)/src
 # Release 2.1's patched sources, with the speed grade's own RTL changes, if
 # any, in speed/ on top; releases 1.0 to 2.1 never read speed/
 FAST_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard speed/*.patch))
-FAST_RTL = $(addprefix $(FAST_SRC)/,$(RTL))
+# Release 3.1's patches add rtl/reset_mark.v to the files of release 1.0
+FAST_NEW_RTL := rtl/reset_mark.v
+FAST_RTL = $(addprefix $(FAST_SRC)/,$(sort $(RTL) $(FAST_NEW_RTL)))
 FAST_DESIGN := $(FAST_DIR)/design.json
 FAST_SYN_DIR := $(FAST_DIR)/syn
 FAST_SYNTH := $(FAST_SYN_DIR)/ioc.synth.v
@@ -141,19 +143,32 @@ fast-checks: fast-handoff
 	done; \
 	exit $$status
 
-# Release 3.0's RTL without the mends, with the mended testbench, so that
-# every new test can be seen to fail on the faults that it was written for
+# Copies with the mended testbench and without some of the RTL mends, so
+# that every new test can be seen to fail on the faults that it was written
+# for: release 3.0's RTL (no mend), and release 3.1's RTL before the mend of
+# a snoop that meets a merge waiting for the write register
 FAST_UNMENDED_DIR := build/fast-unmended
-FAST_UNMENDED_PATCHES := $(filter-out speed/mend_rtl.patch,$(FAST_PATCHES))
+FAST_UNMENDED_PATCHES := $(filter-out speed/mend_rtl.patch speed/snoop_merge_rtl.patch,$(FAST_PATCHES))
 FAST_UNMENDED_DESIGN := $(FAST_UNMENDED_DIR)/design.json
+FAST_PREMERGE_DIR := build/fast-premerge
+FAST_PREMERGE_PATCHES := $(filter-out speed/snoop_merge_rtl.patch,$(FAST_PATCHES))
+FAST_PREMERGE_DESIGN := $(FAST_PREMERGE_DIR)/design.json
+
+# $(call fast_partial_copy,DIR,PATCHES,WHAT)
+define fast_partial_copy
+	@rm -rf $(1)/src && mkdir -p $(1)/src
+	@tar cf - $(ECO_BASE) | tar xf - -C $(1)/src
+	@for patch in $(2); do \
+	    patch -p1 -s -d $(1)/src < $$patch || { echo "fast: $$patch does not apply to $(1)"; exit 1; }; \
+	done
+	@find $(1)/src -name '*.orig' -delete
+	@python3 scripts/eco_design.py $(1)/src/design.json $(1)/src $@.copy
+	@python3 scripts/fast_design.py $@.copy $@ && rm $@.copy
+	@echo "fast: $(3) in $(1)/src"
+endef
 
 $(FAST_UNMENDED_DESIGN): $(FAST_DIR)/src.sha256
-	@rm -rf $(FAST_UNMENDED_DIR)/src && mkdir -p $(FAST_UNMENDED_DIR)/src
-	@tar cf - $(ECO_BASE) | tar xf - -C $(FAST_UNMENDED_DIR)/src
-	@for patch in $(FAST_UNMENDED_PATCHES); do \
-	    patch -p1 -s -d $(FAST_UNMENDED_DIR)/src < $$patch || { echo "fast-unmended: $$patch does not apply"; exit 1; }; \
-	done
-	@find $(FAST_UNMENDED_DIR)/src -name '*.orig' -delete
-	@python3 scripts/eco_design.py $(FAST_UNMENDED_DIR)/src/design.json $(FAST_UNMENDED_DIR)/src $@.copy
-	@python3 scripts/fast_design.py $@.copy $@ && rm $@.copy
-	@echo "fast-unmended: copy without speed/mend_rtl.patch in $(FAST_UNMENDED_DIR)/src"
+	$(call fast_partial_copy,$(FAST_UNMENDED_DIR),$(FAST_UNMENDED_PATCHES),release 3.0's RTL with the mended testbench)
+
+$(FAST_PREMERGE_DESIGN): $(FAST_DIR)/src.sha256
+	$(call fast_partial_copy,$(FAST_PREMERGE_DIR),$(FAST_PREMERGE_PATCHES),release 3.1's RTL without speed/snoop_merge_rtl.patch)
