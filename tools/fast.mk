@@ -46,11 +46,17 @@ fast-xcheck-netlist: $(FAST_FINAL).v $(CELL_MODELS) $(FAST_DESIGN)
 
 # The mended testbench on release 3.0's unmended RTL, in Poppy: every line of
 # tests/cases/unmended_faults.txt must appear as an error of its run, and each
-# of those runs must fail
-.PHONY: fast-bench-faults
+# of those runs must fail. fast-bench-premerge-faults does the same with
+# tests/cases/premerge_faults.txt on release 3.1's RTL without the mend of a
+# snoop that meets a waiting merge.
+.PHONY: fast-bench-faults fast-bench-premerge-faults
 FAULTS_DESIGN ?= $(FAST_UNMENDED_DESIGN)
 FAULTS_DIR ?= $(FAST_UNMENDED_DIR)/bench
-FAULTS_LIST := tests/cases/unmended_faults.txt
+FAULTS_LIST ?= tests/cases/unmended_faults.txt
+
+fast-bench-premerge-faults: $(FAST_PREMERGE_DESIGN)
+	@$(MAKE) --no-print-directory fast-bench-faults FAULTS_DESIGN=$(FAST_PREMERGE_DESIGN) \
+	    FAULTS_DIR=$(FAST_PREMERGE_DIR)/bench FAULTS_LIST=tests/cases/premerge_faults.txt
 
 fast-bench-faults: $(FAULTS_DESIGN)
 	@mkdir -p $(FAULTS_DIR)
