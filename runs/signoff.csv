@@ -68,17 +68,13 @@ ioc_eco2,wire_length_um,627769
 ioc_fast,bench_inbound_lines_per_kcycle,1000
 ioc_fast,bench_outbound_lines_per_kcycle,1000
 ioc_fast,bench_unaligned_lines_per_kcycle,981
-ioc_fast,cell_area_um2,9146.02
+ioc_fast,cell_area_um2,9521.34
 ioc_fast,core_area_um2,26868
 ioc_fast,die_area_um2,27947.5
 ioc_fast,die_aspect,1.2491
-ioc_fast,excepted_endpoints,1422
-ioc_fast,exceptions,43
-ioc_fast,hold_slack_ns,0.011506
-ioc_fast,max_delays_ns,13
+ioc_fast,hold_slack_ns,0.01024
 ioc_fast,period_ns,1
-ioc_fast,power_mw,262.696
-ioc_fast,setup_slack_ns,0.019811
-ioc_fast,synth_cells,48188
-ioc_fast,timed_endpoints,78483
-ioc_fast,wire_length_um,647734
+ioc_fast,power_mw,263.567
+ioc_fast,setup_slack_ns,0.020242
+ioc_fast,synth_cells,51201
+ioc_fast,wire_length_um,682530
