@@ -36,7 +36,7 @@ The two are taken only in separate runs, as in ``make signoff THREADS=13 SIGNOFF
 Release 3.1
 -----------
 
-Release 3.1 is the 1 GHz speed grade with six faults of release 3.0 mended. It is built in
+Release 3.1 is the 1 GHz speed grade with seven faults of release 3.0 mended. It is built in
 ``build/fast`` from release 2.1's patched RTL, with the patches in ``speed/`` on top (the mends in
 ``speed/mend_rtl.patch``, their tests in ``speed/mend_bench.patch``), and it is synthesized and laid out
 anew against the constraints in ``constraints/fast/`` on release 2.0's outline (layout variant ``fast``).
@@ -47,10 +47,12 @@ Target                          What it does
 ==============================  ==========================================================================
 ``fast-src``                    The patched copy in ``build/fast/src`` and the design description at 1.0 ns.
 ``fast-bench``                  The twelve testbench runs in Verilator at the 1.0 ns mesh period.
-``fast-bench-poppy``            The same twelve runs in Poppy, which builds them in seconds.
+``fast-bench-poppy``            The same twelve runs in the four-state simulator, which builds them in seconds.
 ``fast-bench-faults``           The testbench on release 3.0's unmended RTL (``build/fast-unmended``). Fails
                                 unless each line of ``tests/cases/unmended_faults.txt`` appears as an error
                                 of its run. ``fast-bench-faults-fault`` sees it fail on the mended RTL.
+``fast-bench-premerge-faults``  The same on release 3.1's RTL without ``speed/snoop_merge_rtl.patch``
+                                (``build/fast-premerge``), with ``tests/cases/premerge_faults.txt``.
 ``fast-synth``                  Synthesis against ``constraints/fast/ioc_full.sdc`` in ``build/fast/syn``.
 ``fast-place``                  Floorplan and placement in ``build/fast/pnr``.
 ``fast-cts``                    Clock trees and timing repair in ``build/fast/route``.

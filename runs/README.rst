@@ -233,6 +233,16 @@ of each.
      - 0 after the ECO
      - 60,058 after placement
      - 8,187 synthesized
+   * - ``fast-snoop-mend`` (release 3.1: as ``fast-mended``, with the seventh mend; two ECO rounds with slew repair after hold)
+     - 34e3861 (sign-off 015edc5)
+     - ECO, GDS, hand-off views, whole sign-off: SIGNOFF FAIL, timing audits timed out, 24 checks passed
+     - +26.8 after the ECO (flow, SS); +20.2 (sign-off, SS)
+     - 0
+     - +14.5 (flow, FF); +10.2 (sign-off, FF)
+     - not recorded
+     - 0 after the ECO
+     - 60,406 after placement
+     - 8,187.7 in the floorplan's count
 
 The routed rows from ``ports`` to the first ``eco`` are recorded in
 ``first-signoff.rst``, and the last in the records "Hold cells by class,
@@ -243,4 +253,4 @@ the main figures of the last whole run of each configuration (``ioc``,
 ``ioc_eco1``, ``ioc_compact``, ``ioc_eco2`` and ``ioc_fast``), written by ``signoff run
 --record``. The compact rows are recorded in "Compact floorplan trials",
 "Release 2.0 closure" and "Release 2.0", and the ECO 2 rows in "ECO 2,
-LINES_OUT across io and mesh resets" and "Release 2.1", whose release run rebuilt both layouts byte for byte. The ``fast`` rows are recorded in "Release 3.0 speed grade closure" and "Release 3.0", and ``fast-mended`` in "Release 3.1".
+LINES_OUT across io and mesh resets" and "Release 2.1", whose release run rebuilt both layouts byte for byte. The ``fast`` rows are recorded in "Release 3.0 speed grade closure" and "Release 3.0", and ``fast-mended`` and ``fast-snoop-mend`` in "Release 3.1".

@@ -1,22 +1,26 @@
 Release 3.1
 ===========
 
-Release 3.1 is release 3.0's RTL with six faults mended
-(``speed/mend_rtl.patch``), with new tests in the testbench
-(``speed/mend_bench.patch``), synthesized and laid out again with release
-3.0's constraints, outline and settings. Two settings of the clock tree and
-the ECO stage's repair rounds changed. This record holds what was run on it.
-It has **not been signed off**: the one whole run of ``signoff/ioc_fast.toml``
-(on the layout before the ECO change) failed ``electrical`` and was killed
-before its timing audits ended, and the run on the final layout covered 19
-checks, not the audits (below).
+Release 3.1 is release 3.0's RTL with seven faults mended
+(``speed/mend_rtl.patch``, ``speed/snoop_merge_rtl.patch``), with new tests
+in the testbench (``speed/mend_bench.patch``,
+``speed/snoop_merge_bench.patch``), synthesized and laid out again with
+release 3.0's constraints, outline and settings. Two settings of the clock
+tree and the ECO stage's repair rounds changed. This record holds what was
+run on it. It has **not been signed off**: its whole run at commit 015edc5
+ended ``SIGNOFF FAIL`` with 24 checks passed and the four timing audits
+stopped by the sign-off command's time-out (below). The sections under
+"Earlier layouts" record runs on layouts of the RTL before the seventh mend.
 
 Faults and tests
 ----------------
 
 Each new test was run on release 3.0's RTL with the mended testbench
-(``make fast-bench-faults``, Poppy) and printed the error listed for it in
-``tests/cases/unmended_faults.txt``, 16 of 16, among them:
+(``make fast-bench-faults``, four-state simulator) and printed the error listed for it in
+``tests/cases/unmended_faults.txt``: 16 of 16 for the six faults of
+``speed/mend_rtl.patch`` when it was written, and 17 of 17 with the
+snoop test (``make fast-bench-faults`` at commit 015edc5 and its CI step),
+among them:
 
 .. code-block:: text
 
@@ -27,7 +31,7 @@ Each new test was run on release 3.0's RTL with the mended testbench
    PASS owned_lines fails on the unmended RTL: idle writeback: line
    PASS workload fails on the unmended RTL: BAD_REQUEST after two reserved-kind requests on consecutive io cycles
 
-On release 3.1's RTL all 12 runs pass in Poppy (``make fast-bench-poppy``),
+On release 3.1's RTL all 12 runs pass in the four-state simulator (``make fast-bench-poppy``),
 and ``make fast-bench-faults-fault`` sees the fault check fail there, as it
 must. Before the mends the first errors were, for example, 19 lines owned
 100 mesh cycles after the last RdOwn data, writes given up 12 grants in a
@@ -41,8 +45,205 @@ MODEL_THREADS=4`` passed with 177,038 states (message model, 6.9 s) and
 16 of 16 mutants, among them the old rule, which fails the bound on the
 grants that the oldest write loses in 14 steps.
 
-Testbench build
+Snoop against a waiting merge
+-----------------------------
+
+The seventh fault was found on release 3.1's RTL before its sign-off: a
+snoop that reaches stage four while a merge of its line waits in the line
+stage for the write holding register takes the line store's old data, the
+tracker answers RspFwd because it marked the line owned when the merge
+started, and the merge then finishes and counts its write as committed, so
+the write is lost. ``speed/snoop_merge_rtl.patch`` forwards any merge
+registered in the line stage to stage four (``line_merge`` in place of
+``line_merge_go``). The other places where a started merge or fill could
+hide from stage four's capture were read in ``merge.v`` and ``tracker.v``,
+not simulated one by one: a merge cannot start on a line that a snoop holds
+in stage three or four (the head lock, and the snoop read's priority at the
+line store), a fill or a used grant waits while stage three reads its line,
+and the write holding register is forwarded until the line store takes it.
+The pipeline model already forwarded from a waiting merge
+(``MergeResult`` whenever ``mergeRead`` holds the line); the specification
+now says so. ``reset_mark`` moved to ``rtl/reset_mark.v`` in the patched
+copy, with no module changed.
+
+The new phase of the ``merge_snoop`` run (``speed/snoop_merge_bench.patch``)
+writes partial lines X, L and M and a full line F on consecutive io cycles,
+answers L's RdOwn at once and X's and M's 20 to 23 mesh cycles late, and has
+the home snoop L and then M 18 to 27 cycles after X's RdOwn: 160 points,
+each of which must bring L's write to the home. In the four-state simulator,
+seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result of ``merge_snoop``
+   * - release 3.1 without ``speed/snoop_merge_rtl.patch``
+     - fails at the third point (X and M data at 20, snoop at 20): ``write
+       ... is not visible, but the later write ... is``, then ``merge: write
+       to line 0000400021 lost to a snoop against a waiting merge``; 10
+       errors
+   * - release 3.0
+     - fails at the same point; 15 errors
+   * - release 3.1
+     - passes, 160 points, 303 RspFwd and 184 RspIGiveUp in the run
+
+``make fast-bench-premerge-faults`` (release 3.1 without the mend) and
+``make fast-bench-faults`` (release 3.0, now 17 lines) print every listed
+error; both are CI steps.
+
+Locked testbench and reference model
+------------------------------------
+
+The specification's corrected ``tb/ioc_tb.sv`` and ``model/ioc_ref.sv``
+are copied unchanged. On release 3.1's RTL (with the snoop mend), in the
+four-state simulator at the 1.0 ns period, the locked testbench passed
+``mesh_reg_reset``, ``random`` at seeds 1 to 8, and each of its other ten
+runs at seed 1. The mended testbench, which applies its patches to these
+copies, passed the sign-off's ``bench`` (20 of 20 items) in the whole run
+below.
+Layout
+------
+``make fast-layout THREADS=8`` at commit 34e3861 built the layout from
+synthesis to GDS in 37 minutes; the later commits change no input of it.
+Routed DEF
+``3cf70566bd094501e88902ae18122810d24a90cd3a31a07699c11a7f1fd3629e``.
+Synthesis gave 51,201 cells and 24 macros; placement 60,406 cells, 8.2% of
+them SLVT, at 64.34% start utilization. The flow's timing after the ECO
+stage was +26.8 ps setup (FULL at SS) and +14.5 ps hold (FF); the ECO
+stage's first round added 1,924 cells (1,920 ``HB1xp67`` hold buffers), its
+second 402, and the router left no violation. The pictures
+``runs/fast-placed.png`` and ``runs/fast-routed.png`` are of this layout
+(``make fast-pictures``). Only one build was made, so its repeatability at
+eight threads was not checked again.
+
+Whole run
+---------
+``make signoff SIGNOFF_FLAGS=--record THREADS=12`` at commit 015edc5,
+with nothing else heavy on the machine for its first 45 minutes and a CI
+rehearsal beside it later: ``SIGNOFF FAIL``, 24 passed.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 162 s
+   PASS  equiv        6 of 6 items passed, 325 s
+   PASS  bench        20 of 20 items passed, 492 s
+   PASS  lvs          7 of 7 items passed, 720 s
+   PASS  crossings    15 of 15 items passed, 919 s
+   PASS  coverage     3 of 3 items passed, 942 s
+   PASS  rtl          6 of 6 items passed, 974 s
+   PASS  electrical   19 of 19 items passed, 1094 s
+   PASS  slack        72 of 72 items passed, 1104 s
+   PASS  ir           2 of 2 items passed, 1706 s
+   PASS  drc          3 of 3 items passed, 1795 s
+   PASS  gatesim      24 of 24 items passed, 1857 s
+   PASS  mutants      2 of 2 items passed, 2087 s
+   ERROR sdc          0 of 1 items passed, 12130 s
+           error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out)
+   (the same for exceptions, clocks and constrained)
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=51201 die_area_um2=27948 core_area_um2=26868 cell_area_um2=9521.3 wire_length_um=6.8253e+05 power_mw=263.57 period_ns=1 setup_slack_ns=0.020242 hold_slack_ns=0.01024 die_aspect=1.2491
+   SIGNOFF FAIL ioc_fast (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   slack setup/full/SS | 0.020242 ns (at least 0), io_out_ready to u_ob_xbuf.read_drop$_DFFE_PP_/D
+   slack hold/full/FF | 0.013981 ns (at least 0), u_regs.g_count_sync[6].u_sync_lines_in.stage[1]$_DFF_P_/QN to u_regs.lines_in_last[8]$_DFF_P_/SI
+   slack hold/shift/FF | 0.01024 ns (at least 0), mesh_rdat_data[117] to u_fab_rx.g_rdat[0].word[117]$_SDFF_PP0_/D
+   equiv registers | 11633 of 11633 registers' next states proved equal to the synthesised netlist
+   ir drop/VSS | 2.0806 % (at most 3), 14.6 mV at u_tracker.u_tag.u_macro (93.42, 132.336)
+   power total | 263.6 mW on the run test=workload, mode full, corner TT
+   coverage lines | 99.726 % (at least 90), 1090 of 1093 covered
+   coverage branches | 98.678 % (at least 90), 448 of 454 covered
+   mutants all | 86.667 % (at least 85), 26 of 30 caught
+   mutants control | 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+``placement``, ``size``, ``structure``, ``grid``, ``parasitics``,
+``corners``, ``power``, ``routing`` and ``macros`` passed as well (excerpt
+shortened). The four timing audits share one audit session for each mode
+at SS. Its facts file shows how far it came: it traced each of the 2,614
+port bits that are not clock sources on its own before the exceptions
+(about 100 minutes in each mode), then the exceptions, and had traced 1,474
+(FULL), 1,546 (HALF) and 634 (SHIFT) of the bits again after the
+exceptions when the time-out of 180 minutes (60 at ``patience = 3``) ended
+it. ``runs/signoff.csv`` holds the 13 figures of this run for ``ioc_fast``,
+written by it; the audit's figures (exceptions, excepted and timed
+endpoints, delay limits) are missing from it.
+
+The four audits stand in ``signoff/pending`` with reasons that start with
+``tool:``. The early sign-off on the placed layout, whose audit traces each
+bus once, stands in for ``sdc``, ``constrained`` and ``exceptions``:
+``signoff run ... --early build/fast/pnr/3_place.def`` passed sdc 34 of 34,
+constrained 26 of 26 and exceptions 3 of 3 in the CI rehearsal below. The
+project's clock report stands in for ``clocks`` in part: it measures
+insertion delay and skew, not clock slew or the clocks' arrival at port
+registers.
+
+The surviving mutants are the same seven as in the whole run on the first
+layout below (7, 8, 20, 22, 98, 100, 106); survivor 20 now names
+``reset_mark.v`` line 27.
+
+Project checks
+--------------
+After the whole run, ``make signoff`` ran ``make fast-checks`` on the same
+layout, and every item passed: scan shift through the 16 chains (300 of 300
+bits each), the switching simulation at 1.0 ns (100 round trips, 0 errors),
+the four-state check of the RTL and of the routed netlist (0 unknown
+outputs), the floorplan check (start utilization 64.77% against 65% +/- 1),
+the hold classes (6,781 hold cells, 440.2 um2), the stand-alone SDCs (0
+differences in 42 rows) and the Liberty views' arcs (nine views agree on
+2,659 pins). ``make signoff`` exited with 1, because the sign-off failed.
+Its clock report at SS:
+
+.. code-block:: text
+
+   mode   corner domain source          sinks   min (ps)   max (ps)     skew  result
+   full   ss    mesh   clk_mesh         9665      277.4      332.6     55.2  PASS
+   half   ss    mesh   clk_mesh_half    9665      284.9      340.1     55.2  PASS
+   shift  ss    mesh   tclk             9665      263.4      318.6     55.2  PASS
+   half   ss    io     clk_io_g4        1560      241.3      269.6     28.3  PASS
+   clocks: limits 350 ps insertion and 80 ps skew, 0 misses
+
+CI rehearsal
+------------
+A clean clone of commit 015edc5 ran ``bash .ci/run`` with ``HOME`` unset and
+no environment beyond ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
+``PYTHON_EXE``, beside the whole run's timing audits: 24 of 24 steps passed
+in 970 s, the sign-off's lock, design, bench, coverage and mutant checks of
+release 3.1 the longest (886 s), the early sign-off 514 s.
+
+
+Earlier, a clean clone of commit bac0853 ran ``bash .ci/run`` with ``HOME`` unset and
+no environment beyond ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
+``PYTHON_EXE``: 23 of 23 steps passed in 816 s, the sign-off's lock,
+design, bench, coverage and mutant checks of release 3.1 the longest
+(762 s), beside the project checks of the second layout.
+
+Before that, a clean clone of commit 01a5992 ran ``bash .ci/run`` with ``HOME`` unset and
+no environment beyond ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
+``PYTHON_EXE``: 23 of 23 steps passed in 475 s, the early sign-off on the
+placed layout the longest (351 s). An earlier rehearsal of commit d1fdbb2
+failed the floorplan check on the start utilization (64.76% against 63%
++/- 1), which led to release 3.1's own target; its equivalence and early
+sign-off steps were cut short by a stray kill of a side run and are not
+counted.
+
+What was not run
+----------------
+A whole run whose timing audits end, which needs a longer time-out than
+``patience = 3`` gives (not tried); a release run from a fresh clone;
+better tests for the surviving mutants; a second build of the layout to
+show it repeats; and a rebuild of releases 1.0 to 2.1 on this machine
+(their bench now reads the specification's corrected testbench and
+reference model; only their lock and design checks ran, in CI).
+
+Earlier layouts
 ---------------
+These runs were made on layouts of release 3.1 before the seventh mend and
+before the specification's corrected testbench and reference model were
+copied; they are kept as the record of those runs.
+
+Testbench build
+~~~~~~~~~~~~~~~
 
 The sign-off's build of the mended testbench took 53 minutes (``signoff run
 --only design,bench`` passed ``design`` 14 of 14 and ``bench`` 20 of 20 in
@@ -57,7 +258,7 @@ in an initial process of its own through ``test_go``, inside an ``if`` (a
 first try without it built a function whose fork lost its join counter to
 the simulator's function split). The sign-off's build command, run by hand
 on that copy, verilated and compiled in 2 minutes 8 seconds, its largest
-file 1.5 MB; the 12 runs passed in that build and in Poppy, with Poppy's
+file 1.5 MB; the 12 runs passed in that build and in the four-state simulator, with its
 logs unchanged line for line and the Verilator logs unchanged but for the
 counts of the non-held switch-traffic phase (the credit now always lands
 before ERROR is read). The new tests still fail on release 3.0's RTL
@@ -65,7 +266,7 @@ before ERROR is read). The new tests still fail on release 3.0's RTL
 took 389 s and ``mutants`` 1,640 s.
 
 Whole run on the first layout
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=12`` at commit 2e1ff85
 rebuilt the first layout byte for byte (routed DEF
@@ -117,7 +318,7 @@ limits of 85% and 70%. The survivors:
 No better test was written for them in this release.
 
 The ECO's slew repair
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The slew miss was a hold buffer that the ECO stage's hold repair added: an
 ``HB1xp67`` driving the ``waddr_in[5]`` pins of three inbound data macros
@@ -137,8 +338,8 @@ pin over the limit (worst 248.7 ps at SS) and the same worst setup and hold
 threads both gave the routed DEF
 ``b022b9b7599c50669c462626f35195c65b9bf6828b0396032b2c9eaa4312f132``.
 
-Sign-off of the final layout
-----------------------------
+Sign-off of the second layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/ioc_fast.toml -j 10 --out build/signoff/eco-layout``
 with every check that reads the layout but the timing audits, at commit
@@ -169,8 +370,8 @@ the whole run above.
 ``parasitics``, ``corners``, ``macros``, ``power`` and ``routing`` passed
 too.
 
-Runs that failed or were not made
----------------------------------
+Runs that failed on the locked files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The locked testbench's ``mesh_reg_reset`` run, built with Verilator at
   -O0, fails on release 3.1's RTL with ``LINES_OUT reads 264 after a
@@ -178,10 +379,10 @@ Runs that failed or were not made
   not counted at 0.42 reg cycles after ``rst_reg_n`` rose, inside the window
   of five reg cycles in which the interface ("Resets") lets a beat go
   uncounted. The check takes its lower bound at the edge at which the reset
-  rises, so it is stricter than the rule. The run passes in Poppy, and
+  rises, so it is stricter than the rule. The run passes in the four-state simulator, and
   the mended testbench's ``mesh_reg_reset`` passed in the sign-off's
   Verilator build above.
-- In Poppy, the locked ``random`` run failed at 7 of seeds 1 to 24 on
+- In the four-state simulator, the locked ``random`` run failed at 7 of seeds 1 to 24 on
   release 3.0's RTL and 5 of seeds 1 to 32 on release 3.1's with ``write N
   ... is not visible, but the later write M is``. In every case the later
   write has no byte enable. The reference model moves a line's visible point
@@ -191,8 +392,8 @@ Runs that failed or were not made
   the specification's and was not changed. Seed 1, which the testbench runs,
   passes.
 
-Layout
-------
+First layout
+~~~~~~~~~~~~
 
 ``make fast-layout`` (8 threads) built the layout from synthesis to GDS in
 22 minutes. A second build of the same sources gave the routed DEF
@@ -201,7 +402,7 @@ same flow timing and the same clock report as the first, whose DEF hash
 differed; the first build's synthesis had run while the patched copy was
 being rewritten, and the placed DEF of the second equals the CI clone's
 byte for byte. The pictures ``runs/fast-placed.png`` and
-``runs/fast-routed.png`` are of the final layout (``make fast-pictures`` at
+``runs/fast-routed.png`` are of the second layout (``make fast-pictures`` at
 commit bac0853), whose placement is the second build's. Figures of the
 first layout's flow and of ``make clock-report`` on it:
 
@@ -265,26 +466,8 @@ over the 63% +/- 1 that the compact floorplan was sized for, because the
 mends take the synthesized cells from 7,807 to 8,187 um2; the floorplan
 check now expects 65% for it.
 
-CI rehearsal
-------------
-
-A clean clone of commit bac0853 ran ``bash .ci/run`` with ``HOME`` unset and
-no environment beyond ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
-``PYTHON_EXE``: 23 of 23 steps passed in 816 s, the sign-off's lock,
-design, bench, coverage and mutant checks of release 3.1 the longest
-(762 s), beside the project checks of the final layout.
-
-Before that, a clean clone of commit 01a5992 ran ``bash .ci/run`` with ``HOME`` unset and
-no environment beyond ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
-``PYTHON_EXE``: 23 of 23 steps passed in 475 s, the early sign-off on the
-placed layout the longest (351 s). An earlier rehearsal of commit d1fdbb2
-failed the floorplan check on the start utilization (64.76% against 63%
-+/- 1), which led to release 3.1's own target; its equivalence and early
-sign-off steps were cut short by a stray kill of a side run and are not
-counted.
-
-Project checks on the final layout
-----------------------------------
+Project checks on the second layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make fast-checks THREADS=8`` at commit bac0853 rebuilt the ECO stage
 (same routed DEF ``b022b9b7...``) and the hand-off views, and every item
@@ -307,13 +490,3 @@ the stand-alone SDCs (0 differences in 42 rows) and the Liberty views' arcs
 The mesh insertion delay is 18.6 ps over the first layout's figure in the
 table above (326.6 ps), with 4.8 ps left to the limit; the cause of the
 difference was not examined.
-
-What was not run
-----------------
-
-The timing audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``) to
-their end on either layout, ``goals`` and ``record``, so no ``SIGNOFF PASS``
-and no row of ``runs/signoff.csv`` for release 3.1; a release run from a
-fresh clone; better tests for the surviving mutants; and a rebuild of
-releases 1.0 to 2.1 on this machine (the ECO change keeps their commands,
-by reading of the script, not by a run).

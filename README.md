@@ -8,10 +8,11 @@ and carries poison at 16-byte granularity. It is one flat block in the ASAP7
 kit with 24 SRAM macros, signed off in three modes (FULL, HALF and SHIFT) at
 SS 0.63 V 100 C, TT and FF. Release 3.0 clocks the fabric side at 1 GHz,
 the speed grade of the mesh PLL's next bin, and release 3.1 is release 3.0
-with six faults mended in RTL and laid out again; release 2.1 clocks the
+with seven faults mended in RTL and laid out again; release 2.1 clocks the
 fabric at 850 MHz on the same outline. Release 3.1 is laid out, and its
-sign-off is not complete: its timing audits have not ended on any run
-(below).
+whole sign-off run failed only its four timing audits, which the sign-off
+command stopped at their own time-out; they stand as open items with the
+project's stand-in checks (below).
 
 ![Placed layout of release 3.1](runs/fast-placed.png)
 
@@ -26,7 +27,7 @@ pictures of earlier releases are listed in [runs/README.rst](runs/README.rst).
 
 | release | commit | what it is | sign-off |
 |---|---|---|---|
-| 3.1 | bac0853 | release 3.0 with six faults mended (owned-line cap hang, short mesh reset, held snoops that starve a write, 8 KB read end, early idle writeback, error log), a new layout from synthesis | **not signed off** (timing audits not ended); [release 3.1](runs/release-3.1.rst) |
+| 3.1 | 015edc5 | release 3.0 with seven faults mended (owned-line cap hang, short mesh reset, held snoops that starve a write, 8 KB read end, early idle writeback, error log, a snoop against a waiting merge), a new layout from synthesis | **not signed off**: `SIGNOFF FAIL`, 24 checks passed, the four timing audits timed out (pending, `tool:`); [release 3.1](runs/release-3.1.rst) |
 | 3.0 | af517ef | release 2.1's function at 1 GHz (`clk_mesh` 1.000 ns, `clk_mesh_half` 2.000 ns) on release 2.0's outline, a new layout with its own spare cells | [release 3.0](runs/release-3.0.rst) |
 | 2.1 | 7dbc8d7 | release 2.0's layout with ECO 2 in metal only: LINES_OUT kept across io and mesh resets, two synchronizer first stages off the scan chains | [release 2.1](runs/release-2.1.rst) |
 | 2.0 | d51f90c | release 1.1's function on a die 10.1% smaller, with spare cells | [release 2.0](runs/release-2.0.rst) |
@@ -43,12 +44,12 @@ folders.
 
 ## Release 3.1
 
-Release 3.1 is release 3.0's RTL with `speed/mend_rtl.patch`, synthesized
-and laid out again for the 1.0 ns mesh period with release 3.0's
-constraints, floorplan and settings. Each fault below was seen at the
-ports of release 3.0 with a fabric that keeps the rules for the mesh stop
-and the home. Releases 1.0 to 3.0 carry all six, since each cause is in
-release 1.0's RTL and no ECO touched it.
+Release 3.1 is release 3.0's RTL with `speed/mend_rtl.patch` and
+`speed/snoop_merge_rtl.patch`, synthesized and laid out again for the
+1.0 ns mesh period with release 3.0's constraints, floorplan and settings.
+Each fault below was seen at the ports of release 3.0 with a fabric that
+keeps the rules for the mesh stop and the home. Releases 1.0 to 3.0 carry
+all seven, since each cause is in release 1.0's RTL and no ECO touched it.
 
 | fault | cause | mend |
 |---|---|---|
@@ -58,12 +59,17 @@ release 1.0's RTL and no ECO touched it.
 | a read whose last byte lies 8 KB or more past its page start is not dropped | the read end offset was 13 bits wide | 14 bits |
 | an idle owned line is written back 385 to 512 mesh cycles after its last write | the idle age stepped every 128 cycles and was taken at 4 | steps of 32 cycles, taken at 17, so WbData leaves 519 to 550 cycles after the last commit |
 | the error log misses events and logs events that did not happen | toggles that could flip twice within one reg cycle, a mesh reset that cleared them, and reset levels that a 10 ns clock did not sample | toggles with an acknowledge, reset at power-on only, and the entry into each reset taken on that domain's clock |
+| a snoop that meets a merge waiting for the write register loses the DMA write | the line store forwarded a merge to the snoop only in the cycle in which it took the write register, while the tracker had marked the line owned when the merge started | stage four takes any merge that has read the line store, waiting or not (`speed/snoop_merge_rtl.patch`) |
 
-The testbench's new tests (`speed/mend_bench.patch`) are phases of its
-runs, and `snoop_latency` and `unaligned_write` now share a run, so it still
-has 12. `make fast-bench-faults` runs them on release 3.0's unmended RTL and
-fails unless each fault prints the error listed in
-`tests/cases/unmended_faults.txt`; all 16 lines appear. The protocol models
+The testbench's new tests (`speed/mend_bench.patch` and
+`speed/snoop_merge_bench.patch`) are phases of its runs, and
+`snoop_latency` and `unaligned_write` now share a run, so it still has 12.
+`make fast-bench-faults` runs them on release 3.0's unmended RTL and fails
+unless each fault prints the error listed in
+`tests/cases/unmended_faults.txt`; all 17 lines appear.
+`make fast-bench-premerge-faults` runs the snoop test on release 3.1's RTL
+without `speed/snoop_merge_rtl.patch` (`tests/cases/premerge_faults.txt`),
+where it loses a write at its third point. The protocol models
 hold the new held-snoop rule and bound the grants that the oldest write
 loses at one; the old rule fails that bound in 14 steps.
 
@@ -73,37 +79,51 @@ missed.
 
 ## Status of release 3.1
 
-Release 3.1 has **not been signed off**. On its final layout (routed DEF
-`b022b9b7...`, [release 3.1](runs/release-3.1.rst)) the sign-off ran every
-check that reads the layout but the timing audits, and all 19 passed; the
-one whole run, on the layout before the ECO stage's slew repair, passed
-every check that ended but `electrical` (one hold buffer at 0.38 ns of
-slew, now mended) and was killed for want of memory while its timing
-audits (`clocks`, `sdc`, `constrained`, `exceptions`) were still running
-after 2 hours 30 minutes. `goals` and `record` have never run on release
-3.1, so release 3.0's targets are not shown met for it beyond the rows
-below.
+Release 3.1 has **not been signed off**. The whole run
+`make signoff SIGNOFF_FLAGS=--record THREADS=12` at commit 015edc5 (routed
+DEF `3cf70566...`, [release 3.1](runs/release-3.1.rst)) ended
+`SIGNOFF FAIL`: 24 checks passed, `goals` 5 of 5 among them, and the four
+timing audits (`clocks`, `sdc`, `constrained`, `exceptions`) failed because
+the audit they share was stopped by the sign-off command's own 180-minute
+time-out. It traces each of the 2,614 port bits on its own, twice; it
+finished the first pass in about 100 minutes and was 634 to 1,546 bits
+into the second. These four stand in `signoff/pending` with reasons that
+start with `tool:`, so the next whole run reads `SIGNOFF OPEN` at best. The
+early sign-off on the placed layout, whose audit traces each bus once,
+passed `sdc`, `constrained` and `exceptions` (a CI step), and the project's
+clock report stands in for `clocks` (insertion and skew only).
 
 | item | result | run |
 |---|---|---|
-| setup, hold, slew and the other electrical limits | +26.1 ps setup (FULL, SS), +13.6 ps hold (FULL, FF); 19 of 19 electrical items | sign-off `slack`, `electrical` on the final layout |
-| equivalence, LVS, DRC, IR drop, power | 11,631 registers proved; 0 opens, 0 shorts; 258 rules; 2.08% at most; 263.6 mW in `workload` at TT | sign-off `equiv`, `lvs`, `drc`, `ir`, `power` on the final layout |
-| gate-level runs | 24 of 24 items | sign-off `gatesim` on the final layout |
-| testbench, coverage, mutants, RTL proof | bench 20 of 20 items, coverage 3 of 3, mutants 26 of 30 and 17 of 20 caught (limits 85% and 70%), rtl 6 of 6 | the whole run on the first layout (same RTL and testbench) |
-| insertion delay and skew, every domain and mode | mesh at most 345.2 ps (HALF at SS, limit 350), skew at most 56.3 ps; io at most 277.6 ps; 0 misses | clock report of `make fast-checks` on the final layout |
-| project checks on the routed layout | every item passed: 16 scan chains shift, switching simulation, four-state check of RTL and netlist, floorplan, clock report, hold classes, hand-off SDCs (0 differences in 42 rows) and arcs (nine views agree on 2,659 pins) | `make fast-checks` on the final layout |
-| new tests on release 3.0's RTL | all 16 listed faults print their errors | `make fast-bench-faults` |
-| protocol models | message model 177,038 states, pipeline model 1,466,391 states, no error; 16 of 16 mutants caught | `make model MODEL_THREADS=4`, `make model-mutants` |
-| CI on a clean clone, `HOME` unset | 23 of 23 steps in 816 s, the sign-off's bench, coverage and mutants among them | `bash .ci/run` at commit bac0853 |
-| timing audits, goals, record, release run | **not run to the end** | |
+| setup, hold, slew and the other electrical limits | +20.2 ps setup, +10.2 ps hold; slack 72 of 72, electrical 19 of 19 | whole run, `slack`, `electrical` |
+| equivalence, LVS, DRC, IR drop, power | equiv 6 of 6, lvs 7 of 7, drc 3 of 3, ir 2 of 2; 263.6 mW in `workload` at TT | whole run |
+| testbench, coverage, mutants, RTL proof, gate-level runs | bench 20 of 20, coverage 3 of 3, mutants 26 of 30 and 17 of 20 caught (limits 85% and 70%), rtl 6 of 6, gatesim 24 of 24 | whole run |
+| goals and record | goals 5 of 5; 13 figures written to `runs/signoff.csv` (the audit figures are missing) | whole run |
+| timing audits | **timed out** after 180 minutes; pending, `tool:` | whole run |
+| audit stand-ins | sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 on the placed layout | early sign-off, CI step |
+| insertion delay and skew, every domain and mode | mesh at most 340.1 ps (HALF at SS, limit 350), skew at most 55.2 ps; io at most 269.6 ps; 0 misses | clock report of `make fast-checks` after the whole run |
+| project checks on the routed layout | every item passed: 16 scan chains shift, switching simulation, four-state check of RTL and netlist, floorplan, clock report, hold classes (6,781 hold cells), hand-off SDCs (0 differences in 42 rows) and arcs (nine views agree on 2,659 pins) | `make fast-checks` after the whole run |
+| new tests on unmended RTL | release 3.0: all 17 listed faults print their errors; release 3.1 without the snoop mend: the snoop test loses a write | `make fast-bench-faults`, `make fast-bench-premerge-faults` |
+| locked testbench on release 3.1's RTL | `mesh_reg_reset`, `random` seeds 1 to 8 and the ten other runs at seed 1 pass | four-state simulator, by hand |
+| protocol models | unchanged for this release; message model 177,038 states, pipeline model 1,466,391 states, 16 of 16 mutants caught | `make model MODEL_THREADS=4`, `make model-mutants` in release 3.1's record; the models have not changed since commit 1abce53 |
+| CI on a clean clone, `HOME` unset | 24 of 24 steps in 970 s | `bash .ci/run` at commit 015edc5 |
+| release run from a fresh clone | **not made** | |
 
 ## Closed and open
 
 Closed in release 3.1, in RTL, testbench, models and documents:
 
-- The six faults of the table above are mended at their causes, and each
+- The seven faults of the table above are mended at their causes. Each
   new test fails on release 3.0's RTL (`make fast-bench-faults`, also in
-  CI) and passes on release 3.1's in Poppy.
+  CI), the snoop test also on release 3.1's RTL without its mend
+  (`make fast-bench-premerge-faults`, also in CI), and all pass on release
+  3.1's RTL in the four-state simulator and in the sign-off's `bench`.
+- The testbench and the reference model are the specification's corrected
+  copies. The locked `mesh_reg_reset` and `random` runs no longer fail on
+  release 3.1's RTL (seeds 1 to 8 of `random` were run).
+- The interface names the line that the owned-line cap writes back when
+  the oldest owned line has a write pending.
+- `reset_mark` has a file of its own in release 3.1's patched copy.
 - The interface states the held-snoop rule and its SnpData bound from the
   grant, the mesh domain's later release from a mesh reset, the error log's
   latency, and the bounds and usage rules that a reader had to guess: the
@@ -112,10 +132,9 @@ Closed in release 3.1, in RTL, testbench, models and documents:
   both switch sources running during a mode change, the controller's part
   in a mode change, the alias row, `mesh_req_tag`'s range and the `ep` bit
   of a read.
-- The mesh insertion delay meets 350 ps on release 3.1's final layout
-  (345.2 ps at most, `make fast-checks`), against 371.3 ps on release 3.0's.
-  The first layout read 326.6 ps on the same report; the cause of the
-  difference was not examined.
+- The mesh insertion delay meets 350 ps on release 3.1's layout (clock
+  report of `make fast-checks`, 0 misses), against 371.3 ps on release
+  3.0's.
 - The sign-off's testbench build of release 3.1 takes about 2 minutes, not
   53: each test runs in an initial process of its own, so that the
   simulator builds each as a function of its own. CI again runs the
@@ -125,36 +144,21 @@ Closed in release 3.1, in RTL, testbench, models and documents:
 
 Open, each with its reason:
 
-- Release 3.1 is not signed off: no run of `signoff/ioc_fast.toml` on it
-  has ended its timing audits, which took over 2 hours 30 minutes (release
-  3.0's whole run took 101 minutes), and `goals`, `record` and a release run
-  from a fresh clone were not made. The next step is one whole
-  `make signoff SIGNOFF_FLAGS=--record THREADS=12` with nothing else on the
-  machine (the last one was killed for want of memory beside a layout trial
-  and a second sign-off), then the release run.
-- The locked testbench's `mesh_reg_reset` run fails in a Verilator build
-  on release 3.1's RTL (`LINES_OUT reads 264 after a register reset, 265 to
-  270 beats since`). The missing beat left 0.42 reg cycles after
-  `rst_reg_n` rose, inside the five-cycle window in which the interface
-  lets a beat go uncounted, so the check is stricter than the rule. The
-  locked run is the specification's and stays as it is. The mended
-  testbench's `mesh_reg_reset` passes, in Poppy and in the sign-off's
-  Verilator build.
-- The locked reference model reports a write with no byte enable as visible
-  too early (`write N ... is not visible, but the later write M is`) in 7 of
-  24 `random` seeds on release 3.0's RTL and in 5 of 32 on release 3.1's,
-  all in Poppy. The written data is right: the model moves a line's visible
-  point onto a later write that leaves the data unchanged. Seed 1, the
-  sign-off's, passes. The model is locked and was not changed.
+- Release 3.1 is not signed off. Its four timing audits time out in the
+  sign-off command (pending rows starting with `tool:`; status above).
+  The `patience` setting of `signoff/ioc_fast.toml` (3) sets that time-out;
+  at the pace seen, the audit needs about 4 to 5 hours, and a whole run
+  with `patience = 6` was not tried. No release run from a fresh clone was
+  made. The early sign-off's audit and the project's clock report stand in;
+  neither checks the clock slew limit or the clocks' arrival at port
+  registers on the routed layout.
 - A full-line write that holds its grant while four or fewer `wdat`
   credits remain can still lose that grant to a later snoop; the progress
-  bound assumes more credits. The new tracker paths (about 160 flops for the
-  held snoops' addresses) were timed only by the layout flow.
-- Mutants that survived release 3.1's bench (whole run on the first
-  layout): 7 (`cmp_store`'s reset in `fab_rx.v`), 8 (a constant bit of
+  bound assumes more credits.
+- Mutants that survived release 3.1's bench (whole run): 7 (`cmp_store`'s reset in `fab_rx.v`), 8 (a constant bit of
   `park_valid`'s replay term in `snoop.v`), 20 (the set term of the mesh
-  side's reset mark inverted, which with both clocks at 1.0 ns changes no
-  port), 22 (`check_entry & at_check` inverted in `ev_unpark`), and in the
+  side's reset mark inverted in `reset_mark.v`, which with both clocks at
+  1.0 ns changes no port), 22 (`check_entry & at_check` inverted in `ev_unpark`), and in the
   control draw 98, 100 (the tracker's `list_index` and `queue_index`
   reset, argued in [verification gaps](runs/verification-gaps.rst)) and
   106 (`evict_done` stuck at 0 in `ev_giveup`). The counts pass their
@@ -181,10 +185,12 @@ Open, each with its reason:
   more from its pins, and the routing stage's M5 blockage over each macro
   pin column ends below the macro clock pins.
 - CI runs release 3.1's sign-off bench, coverage and mutants, its testbench
-  in Poppy, synthesis, placement and placed checks, not those of the older
+  in the four-state simulator, synthesis, placement and placed checks, not those of the older
   releases; the `make signoff-X` targets run those. Releases 1.0 to 2.1 were not
   rebuilt on this machine after the changes for release 3.1, which touch
-  only release 3.1's settings and the testbench's fabric model.
+  only release 3.1's settings and patches and the testbench files and
+  reference model that every release's bench reads (the specification's
+  copies); only their sign-off lock and design checks ran (CI).
 - GDS files carry their write time, so rebuilt GDS equal the recorded ones
   only in content, which was not compared. The stand-alone SDCs choose
   their reference registers before the SPEF is read, two makes side by side
