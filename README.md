@@ -146,9 +146,11 @@ Open, each with its reason:
 
 - Release 3.1 is not signed off. Its four timing audits time out in the
   sign-off command (pending rows starting with `tool:`; status above).
-  The `patience` setting of `signoff/ioc_fast.toml` (3) sets that time-out;
-  at the pace seen, the audit needs about 4 to 5 hours, and a whole run
-  with `patience = 6` was not tried. No release run from a fresh clone was
+  The `patience` setting of `signoff/ioc_fast.toml` (3) sets that time-out.
+  At the pace seen in SHIFT (634 bits of the second pass in about 55
+  minutes, after about 120 minutes for the first pass and the exceptions),
+  the audit needs about 6 hours, so a whole run would need `patience = 8`
+  and about 7 hours, more than a working session here; it was not tried. No release run from a fresh clone was
   made. The early sign-off's audit and the project's clock report stand in;
   neither checks the clock slew limit or the clocks' arrival at port
   registers on the routed layout.
