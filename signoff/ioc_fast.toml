@@ -1,8 +1,11 @@
 # Flugelhorn-IOC sign-off configuration of release 3.1, the 1 GHz speed grade
 include = "signoff/ioc_fast.limits.toml"
 design = "build/fast/design.json"
-# A flat block of 60,000 cells and 24 macros: every tool gets three times its usual time
-patience = 3
+# A flat block of 60,000 cells and 24 macros: every tool gets six times its usual time. The timing
+# audit traces each of the 1,380 input bits on its own, before and after the exceptions, and each
+# trace took 3 to 10 s on the routed layout at SS (SHIFT slowest); at three times it was stopped
+# after 180 minutes, 634 to 1,546 bits into its second pass (runs/release-3.1.rst, "Whole run")
+patience = 6
 
 # Release 2.1's patched RTL with the speed grade's patches (release 3.1), synthesized and
 # laid out for the 1.0 ns mesh period
