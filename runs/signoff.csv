@@ -72,9 +72,13 @@ ioc_fast,cell_area_um2,9521.34
 ioc_fast,core_area_um2,26868
 ioc_fast,die_area_um2,27947.5
 ioc_fast,die_aspect,1.2491
+ioc_fast,excepted_endpoints,1482
+ioc_fast,exceptions,43
 ioc_fast,hold_slack_ns,0.01024
+ioc_fast,max_delays_ns,13
 ioc_fast,period_ns,1
 ioc_fast,power_mw,263.567
 ioc_fast,setup_slack_ns,0.020242
 ioc_fast,synth_cells,51201
+ioc_fast,timed_endpoints,79827
 ioc_fast,wire_length_um,682530
