@@ -182,6 +182,84 @@ The surviving mutants are the same seven as in the whole run on the first
 layout below (7, 8, 20, 22, 98, 100, 106); survivor 20 now names
 ``reset_mark.v`` line 27.
 
+Surviving mutants
+-----------------
+The whole run's draw left seven mutants alive. Two new phases of the
+testbench (``speed/mutant_bench.patch``) catch three of them. The other
+four change no port behaviour that the interface bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - now
+   * - 8
+     - a park place stays valid after its replay (``snoop.v``)
+     - caught by ``snoop_latency_unaligned_write``: ``snoop latency: snoops never answered``
+   * - 22
+     - ``check_entry & at_check`` inverted in ``ev_unpark`` (``tracker.v``)
+     - caught by ``snoop_latency_unaligned_write``: ``snoop latency: snoops never answered``
+   * - 106
+     - ``evict_done`` stuck at 0 in ``ev_giveup`` (``tracker.v``)
+     - caught by ``owned_lines``: ``owned cap: writes pending on every owned line, round 0: 57 writes not at the home``
+   * - 7
+     - ``cmp_store`` keeps its contents through a mesh reset (``fab_rx.v``)
+     - survives, changes no output
+   * - 20
+     - the set term of the mesh side's reset mark inverted (``reset_mark.v``)
+     - survives, changes only how soon ``io_in_ready`` reopens
+   * - 98, 100
+     - the resets of ``list_index`` and ``queue_index`` held off (``tracker.v``)
+     - survive, change no output ("Verification gaps", where they are numbered 99 and 102)
+
+The earlier runs never used park places 2 and 3, parked snoops in only 16
+of the 64 tracker entries and never wrote back a line with a write pending.
+The first new phase ends ``snoop_latency``: 64 full-line writes whose grants
+the home snoops at once, in 16 groups of four held snoops, so that every
+entry and every park place holds a snoop that waits for its grant. Each
+snoop must be answered within 16 mesh cycles of its grant. The second ends
+the owned-line cap test with three rounds in which every owned line has a
+write pending when the list is full. The line owned longest is then written
+back with its write pending, and the write must ask for ownership again.
+Both phases were run on copies of the RTL with the mutant in one park place
+(each of 0 to 3) or one tracker entry (0, 17, 46 and 63) and in all of them,
+and failed on each. How many entries the second phase reaches rests on the
+fabric model's latencies. It was counted with temporary logging in the
+RTL, which no port check repeats.
+
+Survivor 7 changes no output. ``cmp_tag`` and ``cmp_id`` are read only
+under ``cmp_valid``: directly in ``cmp_write_request`` and ``cmp_go``, and
+through them in ``cmp_use_request``, ``park_grant_hold``,
+``park_grant_valid``, ``commit_wb_id``, ``fill_index`` and the entry
+updates. After a reset both pointers are 0, and the read pointer moves only
+on a take, so every slot read while ``cmp_valid`` is 1 was written after
+the reset. The twelve runs pass with it.
+
+Survivor 20 releases the io side of the crossing buffers one mesh edge
+earlier after a short mesh reset. With 60 short mesh pulses in a probe
+outside the testbench, ``io_in_ready`` reopened 19 to 20 io edges after the
+pulse instead of 21 to 22, at the release clocks. The interface bounds that
+reopening for an io reset (N + 64 io cycles) but gives no bound after a mesh
+reset, so no test of the ports can fail on it.
+
+``signoff run signoff/ioc_fast.toml --only bench,coverage,mutants -j 8``
+with the new phases:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 102 s
+   PASS  coverage     3 of 3 items passed, 110 s
+   PASS  mutants      2 of 2 items passed, 423 s
+   coverage lines | 99.817 % (at least 90), 1091 of 1093 covered
+   coverage branches | 98.899 % (at least 90), 449 of 454 covered
+   mutants all | 93.333 % (at least 85), 28 of 30 caught
+   mutants control | 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+``make fast-bench-faults`` and ``make fast-bench-premerge-faults`` still
+pass with the new phases: all 17 lines on release 3.0's RTL, and the snoop
+test's line on release 3.1's RTL without the snoop mend.
+
 Project checks
 --------------
 After the whole run, ``make signoff`` ran ``make fast-checks`` on the same
@@ -226,6 +304,33 @@ failed the floorplan check on the start utilization (64.76% against 63%
 +/- 1), which led to release 3.1's own target; its equivalence and early
 sign-off steps were cut short by a stray kill of a side run and are not
 counted.
+
+Benches of releases 1.0 to 2.1
+------------------------------
+Every release's bench reads the specification's corrected
+``tb/ioc_tb.sv`` and ``model/ioc_ref.sv``. At commit beecd19, in a second
+checkout with an empty build folder, ``signoff run signoff/NAME.toml --only design,bench -j 4`` passed
+for each older configuration. Their layouts and other checks were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - releases
+     - design
+     - bench
+   * - ``signoff/ioc.toml``
+     - 1.0
+     - 14 of 14
+     - 20 of 20, 49 s
+   * - ``signoff/ioc_eco1.toml``
+     - 1.1 and 2.0
+     - 14 of 14
+     - 20 of 20, 286 s
+   * - ``signoff/ioc_eco2.toml``
+     - 2.1
+     - 14 of 14
+     - 20 of 20, 459 s
 
 What was not run
 ----------------

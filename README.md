@@ -61,8 +61,8 @@ all seven, since each cause is in release 1.0's RTL and no ECO touched it.
 | the error log misses events and logs events that did not happen | toggles that could flip twice within one reg cycle, a mesh reset that cleared them, and reset levels that a 10 ns clock did not sample | toggles with an acknowledge, reset at power-on only, and the entry into each reset taken on that domain's clock |
 | a snoop that meets a merge waiting for the write register loses the DMA write | the line store forwarded a merge to the snoop only in the cycle in which it took the write register, while the tracker had marked the line owned when the merge started | stage four takes any merge that has read the line store, waiting or not (`speed/snoop_merge_rtl.patch`) |
 
-The testbench's new tests (`speed/mend_bench.patch` and
-`speed/snoop_merge_bench.patch`) are phases of its runs, and
+The testbench's new tests (`speed/mend_bench.patch`,
+`speed/snoop_merge_bench.patch` and `speed/mutant_bench.patch`) are phases of its runs, and
 `snoop_latency` and `unaligned_write` now share a run, so it still has 12.
 `make fast-bench-faults` runs them on release 3.0's unmended RTL and fails
 unless each fault prints the error listed in
@@ -139,6 +139,10 @@ Closed in release 3.1, in RTL, testbench, models and documents:
   53: each test runs in an initial process of its own, so that the
   simulator builds each as a function of its own. CI again runs the
   sign-off's bench, coverage and mutants.
+- Two new testbench phases (`speed/mutant_bench.patch`) hold a snoop for
+  its grant in every tracker entry and park place, and write back owned
+  lines with writes pending. They catch three mutants that the earlier
+  runs let survive (8, 22 and 106 of the sign-off's draw).
 - The ECO stage repairs slew after hold repair and takes a second round on
   its own extraction, which mended the one slew miss of the first layout.
 
@@ -157,14 +161,13 @@ Open, each with its reason:
 - A full-line write that holds its grant while four or fewer `wdat`
   credits remain can still lose that grant to a later snoop; the progress
   bound assumes more credits.
-- Mutants that survived release 3.1's bench (whole run): 7 (`cmp_store`'s reset in `fab_rx.v`), 8 (a constant bit of
-  `park_valid`'s replay term in `snoop.v`), 20 (the set term of the mesh
-  side's reset mark inverted in `reset_mark.v`, which with both clocks at
-  1.0 ns changes no port), 22 (`check_entry & at_check` inverted in `ev_unpark`), and in the
-  control draw 98, 100 (the tracker's `list_index` and `queue_index`
-  reset, argued in [verification gaps](runs/verification-gaps.rst)) and
-  106 (`evict_done` stuck at 0 in `ev_giveup`). The counts pass their
-  limits (26 of 30, 17 of 20), but no better test was written for them yet.
+- Four mutants survive release 3.1's bench. 7 (`cmp_store`'s reset in
+  `fab_rx.v`), 98 and 100 (the tracker's `list_index` and `queue_index`
+  reset) change no output, as argued in [release 3.1](runs/release-3.1.rst),
+  "Surviving mutants", and in [verification gaps](runs/verification-gaps.rst).
+  20 (the set term of the mesh side's reset mark inverted in `reset_mark.v`)
+  reopens `io_in_ready` two io cycles sooner after a short mesh reset, and
+  the interface gives no bound there, so no test at the ports can fail on it.
 - The bench's clocks keep one phase between the io and mesh clocks, which
   now run at the same 1.0 ns period; other phases were not run (review S12).
 - The split of the clock tree's setup loss into skew, hold cells and repair
@@ -189,10 +192,12 @@ Open, each with its reason:
 - CI runs release 3.1's sign-off bench, coverage and mutants, its testbench
   in the four-state simulator, synthesis, placement and placed checks, not those of the older
   releases; the `make signoff-X` targets run those. Releases 1.0 to 2.1 were not
-  rebuilt on this machine after the changes for release 3.1, which touch
+  laid out again on this machine after the changes for release 3.1, which touch
   only release 3.1's settings and patches and the testbench files and
   reference model that every release's bench reads (the specification's
-  copies); only their sign-off lock and design checks ran (CI).
+  copies). With those files their benches passed the sign-off's `design`
+  and `bench` checks (20 of 20 items each, [release 3.1](runs/release-3.1.rst),
+  "Benches of releases 1.0 to 2.1"); their other checks were not run.
 - GDS files carry their write time, so rebuilt GDS equal the recorded ones
   only in content, which was not compared. The stand-alone SDCs choose
   their reference registers before the SPEF is read, two makes side by side
