@@ -234,8 +234,8 @@ of each.
      - 60,058 after placement
      - 8,187 synthesized
    * - ``fast-snoop-mend`` (release 3.1: as ``fast-mended``, with the seventh mend; two ECO rounds with slew repair after hold)
-     - 34e3861 (sign-off 015edc5)
-     - ECO, GDS, hand-off views, whole sign-off: SIGNOFF FAIL, timing audits timed out, 24 checks passed
+     - 34e3861 (sign-off beecd19)
+     - ECO, GDS, hand-off views, whole sign-off: SIGNOFF PASS, 28 checks passed (at 015edc5 the timing audits timed out at patience 3)
      - +26.8 after the ECO (flow, SS); +20.2 (sign-off, SS)
      - 0
      - +14.5 (flow, FF); +10.2 (sign-off, FF)

@@ -4,13 +4,15 @@ Release 3.1
 Release 3.1 is release 3.0's RTL with seven faults mended
 (``speed/mend_rtl.patch``, ``speed/snoop_merge_rtl.patch``), with new tests
 in the testbench (``speed/mend_bench.patch``,
-``speed/snoop_merge_bench.patch``), synthesized and laid out again with
-release 3.0's constraints, outline and settings. Two settings of the clock
-tree and the ECO stage's repair rounds changed. This record holds what was
-run on it. It has **not been signed off**: its whole run at commit 015edc5
-ended ``SIGNOFF FAIL`` with 24 checks passed and the four timing audits
-stopped by the sign-off command's time-out (below). The sections under
-"Earlier layouts" record runs on layouts of the RTL before the seventh mend.
+``speed/snoop_merge_bench.patch``, ``speed/mutant_bench.patch``),
+synthesized and laid out again with release 3.0's constraints, outline and
+settings. Two settings of the clock tree and the ECO stage's repair rounds
+changed. This record holds what was run on it. Its whole run at commit
+beecd19 ended ``SIGNOFF PASS`` (below). The testbench phases of
+``speed/mutant_bench.patch`` came after that run, and the sign-off's bench,
+coverage and mutant checks ran again with them ("Surviving mutants"). The
+sections under "Earlier layouts" record runs on layouts of the RTL before
+the seventh mend.
 
 Faults and tests
 ----------------
@@ -119,68 +121,73 @@ eight threads was not checked again.
 
 Whole run
 ---------
-``make signoff SIGNOFF_FLAGS=--record THREADS=12`` at commit 015edc5,
-with nothing else heavy on the machine for its first 45 minutes and a CI
-rehearsal beside it later: ``SIGNOFF FAIL``, 24 passed.
+``make signoff SIGNOFF_FLAGS=--record THREADS=12`` at commit beecd19, on the
+layout above, with ``patience = 6`` and no pending rows: ``SIGNOFF PASS``,
+28 checks passed. The timing audit took 3 hours 50 minutes of the run's
+13,787 s. Beside it ran the bench and mutant checks of the new testbench
+phases, the benches of the older releases and a CI rehearsal.
 
 .. code-block:: text
 
    PASS  lock         3 of 3 items passed, 1 s
-   PASS  design       14 of 14 items passed, 162 s
-   PASS  equiv        6 of 6 items passed, 325 s
-   PASS  bench        20 of 20 items passed, 492 s
-   PASS  lvs          7 of 7 items passed, 720 s
-   PASS  crossings    15 of 15 items passed, 919 s
-   PASS  coverage     3 of 3 items passed, 942 s
-   PASS  rtl          6 of 6 items passed, 974 s
-   PASS  electrical   19 of 19 items passed, 1094 s
-   PASS  slack        72 of 72 items passed, 1104 s
-   PASS  ir           2 of 2 items passed, 1706 s
-   PASS  drc          3 of 3 items passed, 1795 s
-   PASS  gatesim      24 of 24 items passed, 1857 s
-   PASS  mutants      2 of 2 items passed, 2087 s
-   ERROR sdc          0 of 1 items passed, 12130 s
-           error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out)
-   (the same for exceptions, clocks and constrained)
+   PASS  design       14 of 14 items passed, 159 s
+   PASS  crossings    15 of 15 items passed, 344 s
+   PASS  bench        20 of 20 items passed, 384 s
+   PASS  equiv        6 of 6 items passed, 542 s
+   PASS  coverage     3 of 3 items passed, 608 s
+   PASS  electrical   19 of 19 items passed, 783 s
+   PASS  slack        72 of 72 items passed, 793 s
+   PASS  lvs          7 of 7 items passed, 814 s
+   PASS  rtl          6 of 6 items passed, 1062 s
+   PASS  ir           2 of 2 items passed, 1657 s
+   PASS  gatesim      24 of 24 items passed, 1715 s
+   PASS  drc          3 of 3 items passed, 1723 s
+   PASS  mutants      2 of 2 items passed, 1924 s
+   PASS  exceptions   3 of 3 items passed, 13779 s
+   PASS  clocks       27 of 27 items passed, 13780 s
+   PASS  constrained  26 of 26 items passed, 13781 s
+   PASS  sdc          34 of 34 items passed, 13787 s
    PASS  goals        5 of 5 items passed, 0 s
-   N/A   record       13 figures were written to runs/signoff.csv, not compared
-   figures: ... synth_cells=51201 die_area_um2=27948 core_area_um2=26868 cell_area_um2=9521.3 wire_length_um=6.8253e+05 power_mw=263.57 period_ns=1 setup_slack_ns=0.020242 hold_slack_ns=0.01024 die_aspect=1.2491
-   SIGNOFF FAIL ioc_fast (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   slack setup/full/SS | 0.020242 ns (at least 0), io_out_ready to u_ob_xbuf.read_drop$_DFFE_PP_/D
-   slack hold/full/FF | 0.013981 ns (at least 0), u_regs.g_count_sync[6].u_sync_lines_in.stage[1]$_DFF_P_/QN to u_regs.lines_in_last[8]$_DFF_P_/SI
-   slack hold/shift/FF | 0.01024 ns (at least 0), mesh_rdat_data[117] to u_fab_rx.g_rdat[0].word[117]$_SDFF_PP0_/D
-   equiv registers | 11633 of 11633 registers' next states proved equal to the synthesised netlist
-   ir drop/VSS | 2.0806 % (at most 3), 14.6 mV at u_tracker.u_tag.u_macro (93.42, 132.336)
-   power total | 263.6 mW on the run test=workload, mode full, corner TT
-   coverage lines | 99.726 % (at least 90), 1090 of 1093 covered
-   coverage branches | 98.678 % (at least 90), 448 of 454 covered
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... period_ns=1 setup_slack_ns=0.020242 hold_slack_ns=0.01024 timed_endpoints=79827 exceptions=43 excepted_endpoints=1482 max_delays_ns=13 die_aspect=1.2491
+   SIGNOFF PASS ioc_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   port_skew/full/SS/clk_mesh | 0.014597 ns (at most 0.05), 0 of 2879 port registers over
+   port_skew/shift/SS/tclk | 0.08751 ns (at most 0.5), 0 of 4324 port registers over
+   slew/full/TT | 28.726 ps (at most 60); 0 of 11673 pins over
+   exceptions reasons | 0 of 43 exceptions have no reason
+   exceptions paths | 0 of 43 exceptions match no path in any mode
    mutants all | 86.667 % (at least 85), 26 of 30 caught
    mutants control | 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
 
-``placement``, ``size``, ``structure``, ``grid``, ``parasitics``,
-``corners``, ``power``, ``routing`` and ``macros`` passed as well (excerpt
-shortened). The four timing audits share one audit session for each mode
-at SS. Its facts file shows how far it came: it traced each of the 2,614
-port bits that are not clock sources on its own before the exceptions
-(about 100 minutes in each mode), then the exceptions, and had traced 1,474
-(FULL), 1,546 (HALF) and 634 (SHIFT) of the bits again after the
-exceptions when the time-out of 180 minutes (60 at ``patience = 3``) ended
-it. ``runs/signoff.csv`` holds the 13 figures of this run for ``ioc_fast``,
-written by it; the audit's figures (exceptions, excepted and timed
-endpoints, delay limits) are missing from it.
+``size``, ``structure``, ``placement``, ``grid``, ``macros``,
+``parasitics``, ``corners``, ``power`` and ``routing`` passed as well
+(excerpt shortened). Setup (+20.2 ps, FULL at SS), hold (+10.2 ps, SHIFT at
+FF), IR drop (2.08%), power (263.6 mW) and coverage are those of the run at
+commit 015edc5 below, on the same layout. ``runs/signoff.csv`` holds the 17
+figures of this run for ``ioc_fast``, the audit's four among them.
 
-The four audits stand in ``signoff/pending`` with reasons that start with
-``tool:``. The early sign-off on the placed layout, whose audit traces each
-bus once, stands in for ``sdc``, ``constrained`` and ``exceptions``:
-``signoff run ... --early build/fast/pnr/3_place.def`` passed sdc 34 of 34,
-constrained 26 of 26 and exceptions 3 of 3 in the CI rehearsal below. The
-project's clock report stands in for ``clocks`` in part: it measures
-insertion delay and skew, not clock slew or the clocks' arrival at port
-registers.
+The audit traces each of the 1,332 input bits on its own, before and after
+the exceptions. Timed by hand on the routed layout at SS, one trace took 3
+to 4 s in FULL and 5 to 10 s in SHIFT, whatever the bit's fan-out. At
+``patience = 3`` (180 minutes) it had stopped the run at 015edc5; at
+``patience = 6`` (360 minutes) it ended after about 3 hours 40 minutes.
+The exceptions check notes that the multicycle and same-clock false paths
+of ``constraints/crossings.sdc`` need the project's own proof or
+assertion. The comment above each gives the argument, and the floorplan
+check of ``make fast-checks`` tests its SHIFT part on the routed layout
+(113 synchronizer first stages off the chains, each driving only a chained
+flop's D).
 
-The surviving mutants are the same seven as in the whole run on the first
-layout below (7, 8, 20, 22, 98, 100, 106); survivor 20 now names
-``reset_mark.v`` line 27.
+Whole run at patience 3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=12`` at commit 015edc5, on
+the same layout: ``SIGNOFF FAIL``, 24 passed. The four timing audits ended
+in error after 12,130 s: ``openroad had not finished after 180 minutes
+(patience = 3 triples every time-out)``. The audit had traced 1,474 (FULL),
+1,546 (HALF) and 634 (SHIFT) bits of its second pass. Every other check
+passed with the figures above, and the same seven mutants survived (7, 8,
+20, 22, 98, 100, 106).
 
 Surviving mutants
 -----------------
@@ -269,7 +276,7 @@ the four-state check of the RTL and of the routed netlist (0 unknown
 outputs), the floorplan check (start utilization 64.77% against 65% +/- 1),
 the hold classes (6,781 hold cells, 440.2 um2), the stand-alone SDCs (0
 differences in 42 rows) and the Liberty views' arcs (nine views agree on
-2,659 pins). ``make signoff`` exited with 1, because the sign-off failed.
+2,659 pins), with the same figures as after the run at commit 015edc5.
 Its clock report at SS:
 
 .. code-block:: text
@@ -334,12 +341,12 @@ for each older configuration. Their layouts and other checks were not run.
 
 What was not run
 ----------------
-A whole run whose timing audits end, which needs a longer time-out than
-``patience = 3`` gives (not tried); a release run from a fresh clone;
-better tests for the surviving mutants; a second build of the layout to
-show it repeats; and a rebuild of releases 1.0 to 2.1 on this machine
-(their bench now reads the specification's corrected testbench and
-reference model; only their lock and design checks ran, in CI).
+A release run from a fresh clone; a whole run with the testbench phases
+of ``speed/mutant_bench.patch`` (only bench, coverage and mutants ran with
+them); a test for survivor 20, which needs a bound in the interface; a
+second build of the layout to show it repeats; and the layouts and other
+checks of releases 1.0 to 2.1 on this machine (only their design and bench
+checks ran).
 
 Earlier layouts
 ---------------

@@ -9,10 +9,8 @@ kit with 24 SRAM macros, signed off in three modes (FULL, HALF and SHIFT) at
 SS 0.63 V 100 C, TT and FF. Release 3.0 clocks the fabric side at 1 GHz,
 the speed grade of the mesh PLL's next bin, and release 3.1 is release 3.0
 with seven faults mended in RTL and laid out again; release 2.1 clocks the
-fabric at 850 MHz on the same outline. Release 3.1 is laid out, and its
-whole sign-off run failed only its four timing audits, which the sign-off
-command stopped at their own time-out; they stand as open items with the
-project's stand-in checks (below).
+fabric at 850 MHz on the same outline. Release 3.1 is laid out and signed
+off: its whole sign-off run ended `SIGNOFF PASS` (below).
 
 ![Placed layout of release 3.1](runs/fast-placed.png)
 
@@ -27,7 +25,7 @@ pictures of earlier releases are listed in [runs/README.rst](runs/README.rst).
 
 | release | commit | what it is | sign-off |
 |---|---|---|---|
-| 3.1 | 015edc5 | release 3.0 with seven faults mended (owned-line cap hang, short mesh reset, held snoops that starve a write, 8 KB read end, early idle writeback, error log, a snoop against a waiting merge), a new layout from synthesis | **not signed off**: `SIGNOFF FAIL`, 24 checks passed, the four timing audits timed out (pending, `tool:`); [release 3.1](runs/release-3.1.rst) |
+| 3.1 | beecd19 | release 3.0 with seven faults mended (owned-line cap hang, short mesh reset, held snoops that starve a write, 8 KB read end, early idle writeback, error log, a snoop against a waiting merge), a new layout from synthesis | `SIGNOFF PASS`, 28 checks passed, at beecd19; the later testbench phases passed the sign-off's bench, coverage and mutant checks; [release 3.1](runs/release-3.1.rst) |
 | 3.0 | af517ef | release 2.1's function at 1 GHz (`clk_mesh` 1.000 ns, `clk_mesh_half` 2.000 ns) on release 2.0's outline, a new layout with its own spare cells | [release 3.0](runs/release-3.0.rst) |
 | 2.1 | 7dbc8d7 | release 2.0's layout with ECO 2 in metal only: LINES_OUT kept across io and mesh resets, two synchronizer first stages off the scan chains | [release 2.1](runs/release-2.1.rst) |
 | 2.0 | d51f90c | release 1.1's function on a die 10.1% smaller, with spare cells | [release 2.0](runs/release-2.0.rst) |
@@ -79,28 +77,25 @@ missed.
 
 ## Status of release 3.1
 
-Release 3.1 has **not been signed off**. The whole run
-`make signoff SIGNOFF_FLAGS=--record THREADS=12` at commit 015edc5 (routed
+Release 3.1 is **signed off**. The whole run
+`make signoff SIGNOFF_FLAGS=--record THREADS=12` at commit beecd19 (routed
 DEF `3cf70566...`, [release 3.1](runs/release-3.1.rst)) ended
-`SIGNOFF FAIL`: 24 checks passed, `goals` 5 of 5 among them, and the four
-timing audits (`clocks`, `sdc`, `constrained`, `exceptions`) failed because
-the audit they share was stopped by the sign-off command's own 180-minute
-time-out. It traces each of the 2,614 port bits on its own, twice; it
-finished the first pass in about 100 minutes and was 634 to 1,546 bits
-into the second. These four stand in `signoff/pending` with reasons that
-start with `tool:`, so the next whole run reads `SIGNOFF OPEN` at best. The
-early sign-off on the placed layout, whose audit traces each bus once,
-passed `sdc`, `constrained` and `exceptions` (a CI step), and the project's
-clock report stands in for `clocks` (insertion and skew only).
+`SIGNOFF PASS` with 28 checks passed and wrote its 17 figures to
+`runs/signoff.csv`. Its timing audit traces each input bit on its own,
+twice, and took 3 hours 50 minutes, so `signoff/ioc_fast.toml` sets
+`patience = 6`; at 3 it was stopped at 180 minutes. The testbench phases
+that came after it passed the sign-off's bench, coverage and mutant checks
+(`--only`); the whole run was not repeated with them.
 
 | item | result | run |
 |---|---|---|
 | setup, hold, slew and the other electrical limits | +20.2 ps setup, +10.2 ps hold; slack 72 of 72, electrical 19 of 19 | whole run, `slack`, `electrical` |
 | equivalence, LVS, DRC, IR drop, power | equiv 6 of 6, lvs 7 of 7, drc 3 of 3, ir 2 of 2; 263.6 mW in `workload` at TT | whole run |
 | testbench, coverage, mutants, RTL proof, gate-level runs | bench 20 of 20, coverage 3 of 3, mutants 26 of 30 and 17 of 20 caught (limits 85% and 70%), rtl 6 of 6, gatesim 24 of 24 | whole run |
-| goals and record | goals 5 of 5; 13 figures written to `runs/signoff.csv` (the audit figures are missing) | whole run |
-| timing audits | **timed out** after 180 minutes; pending, `tool:` | whole run |
-| audit stand-ins | sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 on the placed layout | early sign-off, CI step |
+| the same with the new testbench phases | bench 20 of 20, coverage 99.8% of lines and 98.9% of branches, mutants 28 of 30 and 18 of 20 caught | `signoff run ... --only bench,coverage,mutants` |
+| timing audits | clocks 27 of 27 (clock slew 28.7 ps at TT, port register skew at most 14.6 ps in FULL), sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 (43 exceptions) | whole run |
+| goals and record | goals 5 of 5; 17 figures written to `runs/signoff.csv` | whole run |
+| audit on the placed layout | sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 | early sign-off, CI step |
 | insertion delay and skew, every domain and mode | mesh at most 340.1 ps (HALF at SS, limit 350), skew at most 55.2 ps; io at most 269.6 ps; 0 misses | clock report of `make fast-checks` after the whole run |
 | project checks on the routed layout | every item passed: 16 scan chains shift, switching simulation, four-state check of RTL and netlist, floorplan, clock report, hold classes (6,781 hold cells), hand-off SDCs (0 differences in 42 rows) and arcs (nine views agree on 2,659 pins) | `make fast-checks` after the whole run |
 | new tests on unmended RTL | release 3.0: all 17 listed faults print their errors; release 3.1 without the snoop mend: the snoop test loses a write | `make fast-bench-faults`, `make fast-bench-premerge-faults` |
@@ -113,6 +108,8 @@ clock report stands in for `clocks` (insertion and skew only).
 
 Closed in release 3.1, in RTL, testbench, models and documents:
 
+- The whole sign-off of release 3.1 passes, its timing audits included,
+  at `patience = 6`.
 - The seven faults of the table above are mended at their causes. Each
   new test fails on release 3.0's RTL (`make fast-bench-faults`, also in
   CI), the snoop test also on release 3.1's RTL without its mend
@@ -148,16 +145,9 @@ Closed in release 3.1, in RTL, testbench, models and documents:
 
 Open, each with its reason:
 
-- Release 3.1 is not signed off. Its four timing audits time out in the
-  sign-off command (pending rows starting with `tool:`; status above).
-  The `patience` setting of `signoff/ioc_fast.toml` (3) sets that time-out.
-  At the pace seen in SHIFT (634 bits of the second pass in about 55
-  minutes, after about 120 minutes for the first pass and the exceptions),
-  the audit needs about 6 hours, so a whole run would need `patience = 8`
-  and about 7 hours, more than a working session here; it was not tried. No release run from a fresh clone was
-  made. The early sign-off's audit and the project's clock report stand in;
-  neither checks the clock slew limit or the clocks' arrival at port
-  registers on the routed layout.
+- No release run (`--release`) from a fresh clone was made, and the whole
+  run was not repeated after the new testbench phases. A whole run takes
+  about 4 hours, most of it the timing audit.
 - A full-line write that holds its grant while four or fewer `wdat`
   credits remain can still lose that grant to a later snoop; the progress
   bound assumes more credits.
