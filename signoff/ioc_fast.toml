@@ -2,7 +2,7 @@
 include = "signoff/ioc_fast.limits.toml"
 design = "build/fast/design.json"
 # A flat block of 60,000 cells and 24 macros: every tool gets six times its usual time. The timing
-# audit traces each of the 1,380 input bits on its own, before and after the exceptions, and each
+# audit traces each of the 1,332 input bits on its own, before and after the exceptions, and each
 # trace took 3 to 10 s on the routed layout at SS (SHIFT slowest); at three times it was stopped
 # after 180 minutes, 634 to 1,546 bits into its second pass (runs/release-3.1.rst, "Whole run")
 patience = 6
