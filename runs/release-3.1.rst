@@ -123,7 +123,7 @@ Whole run
 ---------
 ``make signoff SIGNOFF_FLAGS=--record THREADS=12`` at commit beecd19, on the
 layout above, with ``patience = 6`` and no pending rows: ``SIGNOFF PASS``,
-28 checks passed. The timing audit took 3 hours 50 minutes of the run's
+28 checks passed. The timing audit took about 3 hours 40 minutes of the run's
 13,787 s. Beside it ran the bench and mutant checks of the new testbench
 phases, the benches of the older releases and a CI rehearsal.
 
@@ -168,7 +168,7 @@ figures of this run for ``ioc_fast``, the audit's four among them.
 
 The audit traces each of the 1,332 input bits on its own, before and after
 the exceptions. Timed by hand on the routed layout at SS, one trace took 3
-to 4 s in FULL and 5 to 10 s in SHIFT, whatever the bit's fan-out. At
+to 6 s in FULL and 3 to 10 s in SHIFT, whatever the bit's fan-out. At
 ``patience = 3`` (180 minutes) it had stopped the run at 015edc5; at
 ``patience = 6`` (360 minutes) it ended after about 3 hours 40 minutes.
 The exceptions check notes that the multicycle and same-clock false paths
@@ -290,7 +290,15 @@ Its clock report at SS:
 
 CI rehearsal
 ------------
-A clean clone of commit 015edc5 ran ``bash .ci/run`` with ``HOME`` unset and
+A clean clone of commit 2341264 ran ``bash .ci/run`` with ``HOME`` unset and
+no environment beyond ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
+``PYTHON_EXE``, with the new testbench phases: 24 of 24 steps passed in
+869 s, the sign-off's lock, design, bench, coverage and mutant checks of
+release 3.1 the longest (788 s), the early sign-off 528 s. A clone with the
+same files but for the records passed 24 of 24 in 710 s beside the whole
+run's timing audits.
+
+Earlier, a clean clone of commit 015edc5 ran ``bash .ci/run`` with ``HOME`` unset and
 no environment beyond ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
 ``PYTHON_EXE``, beside the whole run's timing audits: 24 of 24 steps passed
 in 970 s, the sign-off's lock, design, bench, coverage and mutant checks of

@@ -82,7 +82,7 @@ Release 3.1 is **signed off**. The whole run
 DEF `3cf70566...`, [release 3.1](runs/release-3.1.rst)) ended
 `SIGNOFF PASS` with 28 checks passed and wrote its 17 figures to
 `runs/signoff.csv`. Its timing audit traces each input bit on its own,
-twice, and took 3 hours 50 minutes, so `signoff/ioc_fast.toml` sets
+twice, and took about 3 hours 40 minutes, so `signoff/ioc_fast.toml` sets
 `patience = 6`; at 3 it was stopped at 180 minutes. The testbench phases
 that came after it passed the sign-off's bench, coverage and mutant checks
 (`--only`); the whole run was not repeated with them.
@@ -101,7 +101,7 @@ that came after it passed the sign-off's bench, coverage and mutant checks
 | new tests on unmended RTL | release 3.0: all 17 listed faults print their errors; release 3.1 without the snoop mend: the snoop test loses a write | `make fast-bench-faults`, `make fast-bench-premerge-faults` |
 | locked testbench on release 3.1's RTL | `mesh_reg_reset`, `random` seeds 1 to 8 and the ten other runs at seed 1 pass | four-state simulator, by hand |
 | protocol models | unchanged for this release; message model 177,038 states, pipeline model 1,466,391 states, 16 of 16 mutants caught | `make model MODEL_THREADS=4`, `make model-mutants` in release 3.1's record; the models have not changed since commit 1abce53 |
-| CI on a clean clone, `HOME` unset | 24 of 24 steps in 970 s | `bash .ci/run` at commit 015edc5 |
+| CI on a clean clone, `HOME` unset | 24 of 24 steps in 869 s | `bash .ci/run` at commit 2341264 |
 | release run from a fresh clone | **not made** | |
 
 ## Closed and open
